@@ -233,7 +233,9 @@ Top ports
      - out
      - 1
      - pclk
-     - level, high while ``ERROR & IRQ_ENABLE`` is not zero
+     - level, high while
+       ``(ERROR & IRQ_ENABLE[9:0]) | (EVENT.REACHED & IRQ_ENABLE[10])`` is
+       not zero
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 35, 35
@@ -249,7 +251,10 @@ Registers
 
 The registers are 32 bits wide at word addresses. Only ``apb_paddr[11:2]``
 decodes the register. Every access completes with ``apb_pready`` in its first
-access cycle, apart from the resets (see `Resets`_).
+access cycle, apart from the resets (see `Resets`_). A read returns the value
+that the register holds in the access's setup cycle. ``RESULTS_TARGET``,
+``EVENT`` and bit 10 of ``IRQ_ENABLE`` are new in release 1.1, and ``ID``
+read 0x44514301 in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +267,8 @@ access cycle, apart from the resets (see `Resets`_).
    * - 0x000
      - ``ID``
      - RO
-     - 0x44514301
-     - identification
+     - 0x44514302
+     - identification. [7:0] is the release's revision, 2 for release 1.1
    * - 0x004
      - ``CTRL``
      - RW
@@ -289,12 +294,24 @@ access cycle, apart from the resets (see `Resets`_).
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [9:0], one bit for each ``ERROR`` bit
+     - [9:0], one bit for each ``ERROR`` bit. [10] for ``EVENT.REACHED``
    * - 0x018
      - ``RESULTS``
      - RO
      - 0
      - results sent at the result port, modulo 2^32
+   * - 0x01C
+     - ``RESULTS_TARGET``
+     - RW
+     - 0
+     - [31:0] TARGET: the count of results to wait for (see `Results
+       reached`_)
+   * - 0x020
+     - ``EVENT``
+     - W1C
+     - 0
+     - [0] REACHED: set when an armed target is reached, cleared by
+       writing 1
 
 Unlisted bits read 0 and ignore writes.
 
@@ -324,7 +341,7 @@ STATUS bits that come from the core lag it by up to five pclk cycles.
      - Outcome
    * - Read of any register
      - its value, ``apb_pslverr`` low
-   * - Access outside 0x000 to 0x018
+   * - Access above word address 0x020 (``apb_paddr[11:2]`` > 8)
      - read data 0, write ignored, ``apb_pslverr`` high
    * - Write to ``ID``, ``STATUS`` or ``RESULTS``
      - ignored, ``apb_pslverr`` high
@@ -338,6 +355,90 @@ STATUS bits that come from the core lag it by up to five pclk cycles.
        same cycle. An error that arrives later sets the bit again
    * - Write to ``IRQ_ENABLE``
      - written
+   * - Write to ``RESULTS_TARGET``
+     - written, and the target armed (see `Results reached`_)
+   * - Write to ``EVENT``
+     - REACHED cleared if bit 0 is written as 1, unless REACHED is set in
+       the same cycle
+
+Results reached
+---------------
+
+``EVENT.REACHED`` tells firmware that the results of a job have left, so that
+it need not poll ``RESULTS``. Firmware writes the count to wait for into
+``RESULTS_TARGET``. ``RESULTS`` has reached a target T when
+(``RESULTS`` - T) mod 2^32 < 2^31, that is, when the count stands at T or up
+to 2^31 - 1 past it. A target 2^31 or more behind the count is taken as ahead
+of it, and is reached when the count comes round to it again. The count
+compared in a pclk cycle is the one that a read of ``RESULTS`` with that
+cycle as its setup cycle returns.
+
+- Arming. A write to ``RESULTS_TARGET`` writes TARGET at the pclk edge that
+  completes it, and arms it. Each write arms one target. A write while a
+  target is armed replaces it, and a target that is first reached in the
+  cycle in which the new write completes is replaced without setting
+  REACHED. No write disarms a target: firmware that no longer waits for one
+  clears ``IRQ_ENABLE[10]`` and ignores REACHED.
+- Setting. REACHED is set at the end of the first pclk cycle in which a
+  target is armed, the APB side sees the core running (below), and
+  ``RESULTS`` has reached the target. The target is then no longer armed.
+  The cycle in which the write completes already compares the written
+  value, so while the core is seen running, a target that the count has
+  already reached sets REACHED at the edge that completes the write, and
+  the next access reads ``EVENT`` as 1.
+- Passing. The count moves by about eleven in a pclk cycle (one result in
+  each clk cycle, twelve at most between two samples), always far below
+  2^31, so when it passes the target between two cycles, the first cycle
+  past the target finds it reached.
+- Clearing. Writing 1 to bit 0 of ``EVENT`` clears REACHED at the edge that
+  completes the write, unless REACHED is set at that edge, which then wins.
+  A clear does not arm the target again: REACHED is set only once for each
+  write of ``RESULTS_TARGET``. A target reached while REACHED is still 1
+  leaves it at 1, so firmware that counts events clears REACHED before it
+  writes the next target.
+- Interrupt. ``apb_irq`` is a register that takes, at each pclk edge,
+  ``(ERROR & IRQ_ENABLE[9:0]) | (EVENT.REACHED & IRQ_ENABLE[10])`` as they
+  stand after that edge. With ``IRQ_ENABLE[10]`` at 1 it rises at the edge
+  that sets REACHED, or at the edge that writes the enable while REACHED is
+  1, and it falls at the edge that clears REACHED or the enable, unless an
+  enabled ``ERROR`` bit holds it high.
+
+Core reset. The APB side follows the core's reset through a synchronizer of
+its own, fed by the core's reset synchronizer. That synchronizer takes the
+reset at the second or third clk edge after ``rst_n`` falls and releases it
+at the second or third after ``rst_n`` rises, and the APB side sees each
+change from the second or third pclk edge after it. The core clears its
+count two clk cycles after its synchronizer takes the reset, and both
+crossings are bounded to one clk period, so the first cycle in which the
+count may read wrong is never before the first cycle in which the APB side
+sees the core in reset. ``RESULTS`` therefore reads the core's count until
+the APB side sees the reset, may then read any value, and reads 0 once the
+reset has ended.
+
+- While the APB side sees the core in reset, nothing is compared and
+  REACHED is not set. A REACHED that is already 1 stays 1.
+- The first cycle in which the APB side sees the core in reset after seeing
+  it running disarms a target armed before that cycle, at the end of that
+  cycle. Such a target sets nothing, also after the reset, even when the
+  count reached it in that very cycle. TARGET keeps its value. A target
+  reached in the last cycles before the APB side sees the reset has set
+  REACHED from the core's real count.
+- A target written in that first cycle or later, while the APB side sees
+  the core in reset, stays armed and is first compared in the first cycle
+  in which the APB side sees the core running again, when ``RESULTS`` reads
+  0.
+
+APB reset. An APB reset clears TARGET, REACHED, ``IRQ_ENABLE`` and the
+arming, and restarts both the count's synchronizer and the core reset's,
+which reset together with the registers behind them. Until both have
+refilled, ``RESULTS`` reads 0 and the APB side sees the core in reset, so
+nothing is compared and no target is disarmed. The core is seen running
+again from the fifth or sixth pclk edge after ``presetn`` rises. A target
+written by an access that starts in the first cycle after ``presetn`` rises
+(it completes at the fourth or fifth edge) is armed and first compared in
+the cycle that begins there, against the core's real count: a target that
+the count has already reached sets REACHED at the sixth or seventh edge, and
+an access that directly follows the write can still read ``EVENT`` as 0.
 
 Apply
 -----
@@ -385,6 +486,9 @@ when the reset began is carried out again after the reset, with the same
 values. One that it had just finished, while BUSY still read 1, can instead
 be lost with the rest of the applied configuration. BUSY then falls once as
 usual and APPLIED reads 0.
+A target armed in ``RESULTS_TARGET`` before the APB side
+sees the core reset is disarmed, as `Results reached`_ says, so firmware
+writes the target again after a core reset.
 
 ``presetn`` resets the APB side: every register, the interrupt and the APB
 side of the crossings. It must be held low for at least 2 pclk cycles.

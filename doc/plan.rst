@@ -298,6 +298,11 @@ the new.
    * - STATUS bits
      - clk to pclk
      - levels, synchronized (up to four pclk cycles of lag)
+   * - Core reset (release 1.1)
+     - clk to pclk
+     - level from the core's reset synchronizer, two-stage synchronizer that
+       resets to "in reset" together with the count's synchronizer; it holds
+       off the results-reached compare while the count may read wrong
    * - ``rst_n``, ``presetn``
      - asynchronous to own clock
      - reset synchronizers, assertion and release both synchronized
