@@ -103,6 +103,7 @@ CI_TARGETS += ci-lane-place ci-lane-equivalence
 include flow/signoff.mk
 -include flow/views.mk
 -include flow/boundary.mk
+-include flow/eco.mk
 
 .PHONY: ci
 ci: $(CI_TARGETS)

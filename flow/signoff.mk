@@ -80,15 +80,25 @@ ir-early: $(LANE)/place.odb $(TOP)/place.odb
 	echo "make ir-early: both levels within their share"
 
 # Everything, from a clean checkout to GDS
-# Each step runs even when an earlier one fails, so one run reports every
-# miss, and the target fails at the end if any did.
+# Release 1.1: release 1.0's lane and routed top rebuilt from the frozen
+# sources and shown equal to release 1.0's, the functional ECO on that top,
+# and the sign-off and own checks of the lane and of the ECO'd top. Each step
+# runs even when an earlier one fails, so one run reports every miss, and
+# the target fails at the end if any did. A clone without release 1.0's
+# commit fails the first step, and nothing later is signed off.
+SIGNOFF_STEPS := check-base-sources lane-final lane-views top-eco top-gds top-views check-base \
+  signoff-lane checks-lane eco-gds signoff-eco checks-eco checks-eco-flat checks-eco-boundary \
+  eco-views check-eco-views
+
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in lane-final lane-views signoff-lane checks-lane top-gds signoff-top checks-top checks-flat \
-	  checks-boundary top-views check-top-views top-size; do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  if [ "$$step" = check-base-sources ] && [ -n "$$failed" ]; then \
+	    echo "make signoff: stopped: release 1.1 is built only on release 1.0's own sources"; exit 1; \
+	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
