@@ -183,3 +183,66 @@ def test_views_readback_fails_on_a_view_that_promises_hold_slack(tmp_path):
     assert code == 1
     assert "FAIL: result out hold at SS: view 165.4 ps, routed top 159.2 ps" in output
     assert "load in setup at SS" not in output
+
+
+def test_lef_compare_passes_an_abstract_against_itself(tmp_path):
+    lef = tmp_path / "dqc_top.lef"
+    text = (CASES / "views" / "dqc_top_keepout.lef").read_text()
+    lef.write_text(text.replace("     RECT  288 178 294 184 ;\n", ""))
+    code, output = run(tmp_path, "scripts/lef_compare.py", lef, lef)
+    assert code == 0, output
+    assert "PASS: outline, pins, keep-out and pads equal" in output
+
+
+def test_lef_compare_fails_on_an_obstructed_keepout(tmp_path):
+    keepout = CASES / "views" / "dqc_top_keepout.lef"
+    code, output = run(tmp_path, "scripts/lef_compare.py", keepout, keepout)
+    assert code == 1
+    assert "abstract obstructs the keep-out" in output
+
+
+def test_lef_compare_fails_on_a_moved_pin(tmp_path):
+    text = (CASES / "views" / "dqc_top_keepout.lef").read_text().replace("     RECT  288 178 294 184 ;\n", "")
+    old = tmp_path / "old.lef"
+    old.write_text(text)
+    lines = text.splitlines(keepends=True)
+    first_pin = next(i for i, line in enumerate(lines) if line.strip().startswith("PIN "))
+    shape = next(i for i in range(first_pin, len(lines)) if lines[i].strip().startswith("RECT"))
+    words = lines[shape].split()
+    words[1] = str(float(words[1]) + 1.0)
+    lines[shape] = "        " + " ".join(words) + "\n"
+    new = tmp_path / "new.lef"
+    new.write_text("".join(lines))
+    code, output = run(tmp_path, "scripts/lef_compare.py", old, new)
+    assert code == 1
+    assert "changed" in output
+
+
+def gds_record(kind, body=b""):
+    return (len(body) + 4).to_bytes(2, "big") + kind.to_bytes(2, "big") + body
+
+
+def tiny_gds(year, name=b"TOP\0"):
+    stamp = b"".join(value.to_bytes(2, "big") for value in (year, 1, 2, 3, 4, 5) * 2)
+    return (gds_record(0x0002, (600).to_bytes(2, "big")) + gds_record(0x0102, stamp)
+            + gds_record(0x0206, b"LIB\0") + gds_record(0x0502, stamp) + gds_record(0x0606, name)
+            + gds_record(0x0700) + gds_record(0x0400))
+
+
+def test_gds_digest_leaves_out_the_write_times(tmp_path):
+    first, second, other = tmp_path / "a.gds", tmp_path / "b.gds", tmp_path / "c.gds"
+    first.write_bytes(tiny_gds(2025))
+    second.write_bytes(tiny_gds(2026))
+    other.write_bytes(tiny_gds(2026, b"TOQ\0"))
+    code, output = run(tmp_path, "scripts/gds_digest.py", first, second, other)
+    assert code == 0, output
+    digests = [line.split()[0] for line in output.splitlines()]
+    assert digests[0] == digests[1] != digests[2]
+
+
+def test_gds_digest_fails_on_a_truncated_stream(tmp_path):
+    cut = tmp_path / "cut.gds"
+    cut.write_bytes(tiny_gds(2026)[:-3])
+    code, output = run(tmp_path, "scripts/gds_digest.py", cut)
+    assert code == 1
+    assert "truncated" in output

@@ -43,7 +43,17 @@ proc eco_master {name} {
   return $master
 }
 
+# Names read from a netlist keep their brackets escaped in the database, so
+# that a bit of a bus and a name with brackets stay apart; new names follow.
+proc db_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_inst {name master} {
+  set name [db_name $name]
   if {[$::block findInst $name] ne "NULL"} {
     eco_error "$name is already in the design"
   }
@@ -53,6 +63,7 @@ proc eco_inst {name master} {
 }
 
 proc eco_new_net {name} {
+  set name [db_name $name]
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $name]
