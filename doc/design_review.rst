@@ -157,3 +157,127 @@ testbench's, and the other entries are runs of the flow or of the sign-off.
 
 Any later change to the architecture is reviewed the same way before it is
 built, and its findings are added to this table.
+
+Release 1.1
+-----------
+
+The results-reached event of release 1.1 (Crewel-DQC interface, section
+Results reached) was reviewed before its RTL was written, against the change
+as asked, the interface text and the intended logic, by working concrete
+cases through them edge by edge. Each row below is a finding with its case.
+The interface and the plan were corrected for all of them, and row 26
+changed how the release is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - After an APB reset, with the core running, a target that the count has
+       already reached is written by an access that starts in the first cycle
+       after ``presetn`` rises. The text said REACHED is set at the edge that
+       completes the write, but the synchronizers are still refilling then,
+       so it is set two edges later and the next read returns 0.
+     - minor
+     - The text says that nothing is compared until both synchronizers have
+       refilled (fifth or sixth edge after ``presetn`` rises), and gives the
+       edges of that case.
+     - ``+test=apb_reset``
+   * - 16
+     - The new crossing of the core's reset level into the APB side had no
+       bound in the constraints, so its path would be timed as a synchronous
+       clk-to-pclk path. The argument that the APB side sees the reset before
+       the count changes rests on that bound.
+     - serious
+     - The synchronizer's first stage joins the other APB-side synchronizers
+       under the 937-ps bound without hold check.
+     - sign-off crossings, constrained and exceptions on the ECO'd top
+   * - 17
+     - rst_n falls just before a clk edge. The core's synchronizer takes it
+       at its second or third edge, results still leave for a cycle, and the
+       APB side sees the reset only at its second or third pclk edge after
+       that. The text gave single edges, called the count undefined from the
+       start of the reset, and did not say which cycle disarms a target
+       (after an APB reset the APB side also sees the core "in reset").
+     - minor
+     - Ranges of edges; the count reads the core's count until the APB side
+       sees the reset; the disarming cycle is the first one that sees the
+       core in reset after seeing it running, and a target written in it or
+       later stays armed.
+     - ``+test=core_reset``
+   * - 18
+     - Target A is armed and the count first reaches it in the cycle in which
+       a write of target B completes. B replaces A, and A sets nothing.
+     - wording
+     - Stated under Arming.
+     - ``+test=apply``
+   * - 19
+     - The text said the count moves by at most eleven in a pclk cycle. With
+       each bit's path bounded to 937 ps, two samples can lie twelve clk
+       edges apart.
+     - wording
+     - About eleven, twelve at most between two samples, always far below
+       2^31.
+     - ``+test=random +seed=1``
+   * - 20
+     - A read of EVENT captured at the edge that sets REACHED returns 0 while
+       ``apb_irq`` is already high. The text did not say which cycle a read
+       samples.
+     - minor
+     - Registers: a read returns the value in the access's setup cycle.
+     - ``+test=errors``
+   * - 21
+     - If the new synchronizer reset with the synchronized APB reset while the
+       count's synchronizer resets with the logic reset one cycle later, a
+       target of 0x80000100 written at the first edge could be compared with
+       the count's reset value 0 and set REACHED falsely.
+     - minor
+     - Both reset together with the registers behind them; the plan's
+       crossing table says so.
+     - ``+test=apb_reset``
+   * - 22
+     - EVENT was described as "RESULTS has reached TARGET", but REACHED is
+       sticky; the address check read "outside 0x000 to 0x020", though
+       ``apb_paddr[1:0]`` is ignored; the interrupt expression mixed widths.
+     - wording
+     - Field, address and expression reworded.
+     - ``+test=apply``
+   * - 23
+     - Firmware cannot disarm a target, and no register shows whether one is
+       armed.
+     - minor
+     - Stated: masking ``IRQ_ENABLE[10]`` is the way to stop waiting; the
+       integration notes tell firmware to write the target again after a
+       core reset.
+     - none needed
+   * - 24
+     - ``apb_pwdata[31:18]`` had no load in release 1.0. In 1.1 they gain
+       paths into the block, and new setup and hold arcs in the Liberty
+       views.
+     - minor
+     - The ECO gives each of them a port buffer like its neighbours; the
+       views' read-back sets the APB arcs of 1.1 beside 1.0's, and the
+       integration notes list the change.
+     - ``make check-eco-views``
+   * - 25
+     - The new flops, about forty, would be off the scan chains.
+     - minor
+     - The ECO puts them at the end of the APB chain, before its scan-out
+       buffer, with no synchronizer first stage last.
+     - scan shift in ``make checks-eco``
+   * - 26
+     - The RTL was being edited in place, while the requirements keep a
+       frozen design's RTL and scripts as they are and take an ECO's RTL and
+       test change as a patch that make applies to a copy, with a sign-off
+       configuration of its own.
+     - serious
+     - Release 1.0's sources stay as they are; the change is
+       eco/release-1.1.patch, applied by make to a copy in the build folder,
+       and signed off by signoff/dqc_top_eco.toml with a [frozen] table.
+     - ``make check-base``
+
