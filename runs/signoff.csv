@@ -33,3 +33,21 @@ dqc_top,setup_slack_ns,0.04538
 dqc_top,synth_cells,15952
 dqc_top,timed_endpoints,23654
 dqc_top,wire_length_um,314230
+dqc_top_eco,bench_multipliers,2
+dqc_top_eco,bench_row_cycles,440
+dqc_top_eco,bench_workload_from_ns,789.3
+dqc_top_eco,bench_workload_to_ns,6358.9
+dqc_top_eco,cell_area_um2,3592.99
+dqc_top_eco,core_area_um2,155104
+dqc_top_eco,die_area_um2,161541
+dqc_top_eco,excepted_endpoints,446
+dqc_top_eco,exceptions,14
+dqc_top_eco,hold_slack_ns,0.008182
+dqc_top_eco,max_delays_ns,0.937
+dqc_top_eco,period_ns,0.937
+dqc_top_eco,power_mw,325.695
+dqc_top_eco,row_cycles_scaled,880
+dqc_top_eco,setup_slack_ns,0.045024
+dqc_top_eco,synth_cells,15903
+dqc_top_eco,timed_endpoints,23814
+dqc_top_eco,wire_length_um,325818
