@@ -13,6 +13,40 @@ Crewel-DQC interface, and the structure, floorplan and budgets in Crewel-DQC
 plan. The plan sized the die at about 436 x 362 um. The layout figures below
 are those of the built block, and each names the run that measured it.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the results-reached interrupt to the APB registers
+(Crewel-DQC interface, sections Registers and Results reached):
+``RESULTS_TARGET`` at 0x01C, ``EVENT`` at 0x020, bit 10 of ``IRQ_ENABLE``,
+and ``ID`` = 0x44514302. Nothing else in the function changes. It is a
+functional ECO on release 1.0's routed top (doc/release.rst), so the chip's
+view of the block stays as it was:
+
+- The abstract equals release 1.0's in outline, pins, pin order, keep-out
+  and pads (``make check-eco-views``, which compares the two LEF files). A
+  chip floorplan made for 1.0 takes 1.1 unchanged, and the bump grids, the
+  monitor's keep-out and the clock pins stay where the sections below give
+  them.
+- The GDS, netlist, SPEF and Liberty views are new, built by
+  ``make eco-views`` into ``build/dqc_top_eco/views/`` under the same file
+  names as in the table below. The chip must take all of them from 1.1.
+- ``apb_pwdata[31:18]`` had no load in 1.0 and now write ``RESULTS_TARGET``.
+  Each has a port buffer like its neighbours, and each gets setup and hold
+  arcs against ``pclk`` in the Liberty views (56 new arcs at each corner).
+  The chip must drive all 32 bits with the APB timing. Because a write of
+  ``RESULTS_TARGET`` is compared with the count in its own cycle, the setup
+  arcs of ``apb_psel``, ``apb_penable`` and ``apb_pwdata`` grow to at most
+  1.92 ns at SS (0.67 ns in 1.0), inside the 6 ns that the 4-ns budget of
+  the APB inputs leaves; ``make check-eco-views`` prints every APB arc of
+  1.0 and 1.1 side by side.
+- ``apb_irq`` now also rises for REACHED when ``IRQ_ENABLE[10]`` is set.
+  The chip's interrupt controller needs no change: the interrupt is still
+  one level, from a register.
+
+The lanes are release 1.0's, unchanged: their GDS, LEF, Liberty, netlist and
+SPEF equal 1.0's (``make check-base``, runs/eco-1.1.rst).
+
 Hand-off views
 --------------
 
@@ -443,6 +477,16 @@ A job runs in four steps:
    port. The job is done when ``RESULTS`` has advanced by the number of rows
    and STATUS.IDLE reads 1. ``ERROR`` then tells whether any beat was dropped
    or any partial row pair discarded.
+
+From release 1.1 firmware need not poll ``RESULTS`` in step 4. Before it
+starts the rows, it clears ``EVENT.REACHED`` (write 1), sets
+``IRQ_ENABLE[10]`` and writes the count to wait for, ``RESULTS`` plus the
+number of rows modulo 2^32, into ``RESULTS_TARGET``. ``apb_irq`` then rises
+once that many results have left. A target is set only once per write, and
+the count is compared modulo 2^32, so a target up to 2^31 - 1 ahead of the
+count is waited for. A core reset disarms a target armed before it, so
+firmware writes the target again after one. No write disarms a target:
+firmware that stops waiting clears ``IRQ_ENABLE[10]`` and ignores REACHED.
 
 The next job with the same configuration needs no apply, and its setup beats
 may follow the last row beat at once. The block holds them until every row

@@ -512,6 +512,9 @@ ahead of the late, derated clock of the register at the port, and the worst
 such path missed hold by 62 ps before the clock-tree stage's hold repair. The
 planned top size is therefore about 23,500 cells as placed.
 
+Release 1.1's functional ECO adds 627 cells and removes 161 (runs/eco-1.1.rst),
+so its top holds 23,894 cells as placed, within the locked ceiling of 28,000.
+
 RTL freeze
 ----------
 

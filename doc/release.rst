@@ -1,5 +1,162 @@
-Crewel-DQC release 1.0
-======================
+Crewel-DQC releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 adds a results-reached interrupt to the APB registers, as a
+functional ECO on release 1.0's routed top. Firmware writes the count of
+results to wait for into ``RESULTS_TARGET`` (0x01C), and ``EVENT.REACHED``
+(0x020, W1C) is set once ``RESULTS`` has reached it, modulo 2^32, with
+``IRQ_ENABLE[10]`` taking it to ``apb_irq``. ``ID`` reads 0x44514302, whose
+low byte is the revision. Crewel-DQC interface, section Results reached,
+gives the cycle behaviour and every case where requests meet. The lanes,
+the outline, the pins and the keep-out are release 1.0's.
+
+Base and build
+~~~~~~~~~~~~~~
+
+The base is release 1.0, commit 8cca992. Its RTL, bench, constraints and
+scripts stay in the tree as they are, and ``make check-base`` shows from the
+history that they equal that commit's and that the lane and the routed top
+which they build equal release 1.0's, file by file (runs/release-1.0.sha256;
+GDS files without their write times). The change itself is
+``eco/release-1.1.patch`` (RTL, constraints, design description and bench),
+which make applies to a copy in the build folder (flow/eco.mk). A clone
+without the 1.0 commit in its history stops ``make signoff`` at its first
+step with that reason; ``make ci`` needs no history.
+
+The ECO stage (``make eco-top``, flow/top/eco_functional.tcl) starts from
+release 1.0's routed top. The new RTL is synthesized, and the cones of its
+40 new registers and of the 34 registers whose logic changes (the read
+data, ``apb_pslverr`` and ``apb_irq``) are copied from that netlist into
+the database (flow/top/eco_patch.py); registers keep their names from
+synthesis. The old cones are swept as dead logic. The new cells go to free
+sites near the APB registers, with every start cell locked, the
+new flops hang on four new leaves of the pclk tree and close the APB scan
+chain, and only the touched nets are routed again. Repair then works with
+every start cell held.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+b15ae07, with an empty build folder, passed every step
+(runs/signoff.rst). ``signoff run --release`` then passed on both levels
+from commit 00b33a2, which adds only the record of that run and a log
+excerpt, on the same build, with the lock of the limits and the record
+checked too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - IR drop
+     - Cells as placed
+   * - ``dqc_lane`` (release 1.0's)
+     - SIGNOFF PASS, 27 checks; 29 with ``--release``
+     - +30.9 ps
+     - +11.1 ps
+     - 0.50% (limit 0.8%)
+     - 24,088
+   * - ``dqc_top`` (``signoff/dqc_top_eco.toml``)
+     - SIGNOFF PASS, 29 checks; 31 with ``--release``
+     - +45.0 ps
+     - +8.2 ps
+     - 1.36% VDD, 1.58% VSS (limit 1.7%)
+     - 23,894
+
+The top's run includes the frozen check against release 1.0's routed top:
+pins, pin order, outline and placement unchanged, with 627 cells added,
+161 removed (each listed), none resized or moved, and 1,132 nets routed
+again (runs/eco-1.1.rst). The project's own checks passed in the same run:
+``check-base`` (frozen sources and 31 files of the lane and the routed top
+equal release 1.0's), clock slew at every tree pin, the trunk layers, the
+SLVT share, the scan shift through all 35 chains, the four-state reset
+check on the patched RTL and on the netlists, flat clock insertion and skew,
+flat setup and hold, the lane boundary, and the read-back of the 1.1 views
+with the comparison of their abstract and APB arcs with 1.0's.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- Registers: ``RESULTS_TARGET`` (0x01C, RW), ``EVENT`` (0x020, W1C,
+  REACHED in bit 0), ``IRQ_ENABLE`` bit 10, ``ID`` 0x44514302. Accesses
+  above word address 8 give ``apb_pslverr``.
+- RTL: a new module ``dqc_results_event`` in the APB registers, with a
+  two-stage synchronizer of the core's synchronized reset, so that no
+  compare sees the count while a core reset may have it wrong; the read
+  data, the error response and the interrupt take the new registers in.
+  ``apb_pwdata[31:18]`` are read.
+- Constraints: the new synchronizer joins the APB side's synchronizers
+  under the 937-ps bound; a new crossing entry in the sign-off
+  configuration.
+- Layout: 627 cells added (415 from the new RTL: 357 gates, 40 scan flops,
+  14 port buffers, 4 pclk leaf buffers; 212 repair buffers) and 161 removed
+  in the middle channel and at the APB pins; the 40 new flops close the APB scan
+  chain. Setup slack +45.4 to +45.0 ps, hold +8.5 to +8.2 ps.
+- Views: the LEF abstract is unchanged, byte for byte. The Liberty views
+  gain setup and hold arcs on ``apb_pwdata[31:18]``, and the setup arcs of
+  ``apb_psel``, ``apb_penable`` and ``apb_pwdata`` grow to at most 1.92 ns
+  at SS, inside the APB budget (doc/integration.rst, Release 1.1).
+- The bench checks REACHED and the interrupt from the ports at every pclk
+  edge of all twelve runs, with a case for each property of the change and
+  each finding of its review (doc/design_review.rst, Release 1.1).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Release 1.0's limitations stand: the SRAMs' typical-only timing views
+  (their paths, power and IR drop are estimates, and their cells are empty
+  in the GDS), Liberty views of the functional mode only, and one lane view
+  arc about 11 ps pessimistic.
+- The lane's power gap between the early IR run and sign-off, left
+  untraced in 1.0, is traced (runs/eco-1.1.rst): 12.15 mW of it is memory
+  power that sign-off counts twice. It adds the memories' stated power of
+  the limits (16 mW a lane) to their Liberty views' own, which already give
+  about 3 mW each, while the plan states 3 and 5 mW as each memory's whole
+  draw. Sign-off's power and IR figures are therefore high by about 12 mW a
+  lane and 97 mW at the top, on the safe side. The setting stands in the
+  locked limits, so it is left as it is here; the rest of the gap is the
+  clock tree (1.8 mW), the early run's handling of unknown values
+  (-1.3 mW) and parasitics (0.2 mW).
+- The new cells found free sites only in a column of the middle channel of
+  the north lane row (12 um wide, where the APB registers sit), and spread
+  from y = 206 to 365 um, so 150 of the repair's cells are slew and load
+  buffers on their long nets. The column holds little free space now; a
+  further ECO there would have to reach farther or be re-implemented.
+- The clock-tree slew at SS reads 56.6 ps (52.4 ps in 1.0, limit 75 ps),
+  at the input of a clk leaf buffer whose net the ECO left unchanged in the
+  DEF. The figure comes from the parasitics that the ECO stage extracted
+  again; whether the change lies in the coupling to the rerouted nets or in
+  the extraction's choice of nets that it prices exactly was not traced.
+- The result port takes at most about six results in a pclk cycle with the
+  lanes as built, so the bench checks a target passed between two samples
+  at that rate, not at the twelve that the interface allows.
+- That the APB side sees a core reset no later than the count's first wrong
+  sample rests on two clk cycles of lead and the 937-ps crossing bound. The
+  constraints carry the bound and sign-off times it; the race itself is
+  argued in the interface, not simulated with delays.
+- The benches catch 29 of the sign-off's 30 mutants and 20 of its 20
+  control mutants on the release 1.1 top; the survivor inverts a clock
+  gate's clock, as in 1.0 (tb/README.rst).
+- signoff/pending is empty.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone with the full history, with ``build/`` a link to a large disk
+if wanted::
+
+    make ci                                  # the test command
+    make signoff SIGNOFF_FLAGS=--record      # base, lane, ECO, sign-off and own checks
+    make eco-views                           # release 1.1's top views in build/dqc_top_eco/views/
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Crewel-DQC, the DEEP-ALI quotient
 combiner, as one hard macro ``dqc_top`` in ASAP7 with eight hardened copies
@@ -8,7 +165,7 @@ the long-life grade, with two multipliers a lane (``row_cycles`` 440, 880
 against the goal of 907 when scaled by the multipliers).
 
 Contents
---------
+~~~~~~~~
 
 The repository holds the RTL of both levels (rtl/), the testbench (tb/) and
 the Python reference model (model/), the constraints by mode with the grade
@@ -20,7 +177,7 @@ run that decided something. No GDS, netlist, parasitics or view is
 committed; make builds them.
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels were rebuilt from a clean checkout of commit 149ab5a with an
 empty build folder by ``make signoff``, and every step passed (runs/signoff.rst):
@@ -59,7 +216,7 @@ check, flat clock insertion and skew, flat setup and hold, the lane boundary
 against flat timing, and the read-back of the hand-off views.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The SRAMs (fakeram_256x64 and fakeram_256x128) have a typical timing view
   only. Paths through them are timed with 10% derates each way (16.6% late
@@ -81,7 +238,7 @@ Known limitations
 - signoff/pending is empty.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 The project needs the ASAP7 kit and the flow scripts' platform, the tools
 that tools/README.rst lists and the sign-off command. From a clean

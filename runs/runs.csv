@@ -20,3 +20,10 @@ signoff-clean-3,149ab5a,both,whole sign-off and own checks (make signoff),+30.9 
 flat-3,149ab5a,both,flat timing and boundary,+26.0 (flat),0,+11.1 (flat FF),,,,flat-timing.rst
 ir-early-2,1651e88,both,early IR at placement (make ir-early),,,,,,,top-closure.rst (lane 0.39% top 0.92%)
 handoff-views,149ab5a,top,view read-back (check-top-views),,,,,,,handoff-views.rst
+eco-1,before 0af3671,top,ECO stage (make eco-top),,,,,,,eco-1.1.rst (stopped: a destroyed net's handle in the sweep)
+eco-2,before 0af3671,top,ECO stage,+43.9 (stage),0,+11.1 (stage),0,,,eco-1.1.rst (11 new flops over the 75-ps clock slew on start leaves)
+eco-3,before 0af3671,top,ECO stage and sign-off timing and frozen,+45.2,0,+8.2,0,,,eco-1.1.rst (frozen placement: 117 start cells moved)
+eco-4,0af3671,top,ECO stage and sign-off logic,,,,,,,eco-1.1.rst (equiv: apb_prdata[26] cut by the chain splice)
+eco-5,0af3671,top,ECO stage and sign-off layout checks,+45.0,0,+8.2,0,0,3593,eco-1.1.rst (parasitics: 79 nets of unescaped new names)
+signoff-clean-1.1,b15ae07,both,whole sign-off and own checks (make signoff),+30.9 lane / +45.0 top,0,+11.1 lane / +8.2 top,0,0,3520 lane / 3593 top,signoff.rst (PASS both; frozen pass)
+ci-1.1,b15ae07,both,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 19.8 min beside the sign-off run)

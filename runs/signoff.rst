@@ -1,6 +1,80 @@
 Sign-off of both levels
 =======================
 
+Release 1.1: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a
+clean clone of commit b15ae07 with its full history and an empty build
+folder, and ``signoff run --release`` on both levels from a checkout of
+commit 00b33a2 (the same sources with the record of that run and a log excerpt in tools/README.rst) on the same
+build. Release 1.0's runs follow below.
+
+Clean-checkout run of b15ae07
+-----------------------------
+
+Every step of ``make signoff`` passed, in 62 minutes. The base steps
+first::
+
+    check-base: the frozen sources equal release 1.0's (commit 8cca9925abc8b575310bc2ee94df5b98cfdf5e00)
+    check-base: 31 files of the lane and the routed top equal release 1.0's
+
+The sign-off verdicts and figures::
+
+    figures: synth_cells=19960 die_area_um2=15395 cell_area_um2=3520.1 power_mw=39.396 setup_slack_ns=0.030875 hold_slack_ns=0.011114
+    SIGNOFF PASS dqc_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: synth_cells=15903 die_area_um2=1.6154e+05 core_area_um2=1.551e+05 cell_area_um2=3593 wire_length_um=3.2582e+05 power_mw=325.7 setup_slack_ns=0.045024 hold_slack_ns=0.008182 row_cycles_scaled=880
+    PASS  frozen       5 of 5 items passed
+    SIGNOFF PASS dqc_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The frozen check's figures: cells_added 627, cells_removed 161 (each under
+``except``), cells_resized 0, cells_moved 0, nets_rerouted 1,132. The lane's
+figures equal release 1.0's, and runs/signoff.csv kept its rows unchanged.
+The top's IR drop is 1.36% on VDD and 1.58% on VSS, mutants 29 of 30 and 20
+of 20, coverage 702 of 702 lines and 291 of 291 branches. The project's own
+checks on the ECO'd top::
+
+    worst clock slew 56.6 ps at clkbuf_leaf_147_clock_trunk6710/A (limit 75 ps)
+    wire above the leaf buffers: 3204.6 um on M6 and M7, 0.0 um elsewhere, 19.4 um of pin access left out
+    SLVT share 0.0% (limit 25%)
+    traced 35 chains of dqc_top, 37005 flops
+    PASS: 35 chains of dqc_top shift
+    PASS: control outputs of dqc_top are known after reset
+    insertion 474.1 ps at u_column3.park_data[430]$_DFFE_PP_/CLK (limit 595 ps)
+    skew 26.7 ps late, from u_column1.pass_data[52]$_DFF_P_/CLK to u_column3.park_data[430]$_DFFE_PP_/CLK
+    setup: worst slack 26.0 ps, total 0.0 ps, 0 endpoints failing        (flat, SS)
+    hold: worst slack 35.4 ps, total 0.0 ps, 0 endpoints failing         (flat, SS)
+    hold: worst slack 12.7 ps, total 0.0 ps, 0 endpoints failing         (flat, FF)
+    PASS: abstract
+    PASS: the Liberty view's port slack is within 3 ps above or 10 ps below the routed top's
+    PASS: outline, pins, keep-out and pads equal                         (1.1 abstract against 1.0's)
+      56 arcs added, 0 gone                                              (APB arcs at SS and at FF)
+
+The lane boundary (``checks-eco-boundary``) read the views at most 0.2 ps
+kinder and at most 4.9 ps stricter than flat timing at the five worst lane
+pins each way, at SS and FF.
+
+The layout and GDS of the ECO'd top equal the development build's byte for
+byte (GDS without write times). CI (``.ci/run`` on a shallow clone of
+b15ae07, without the 1.0 commit, empty HOME) passed in 19.8 minutes, run
+beside the sign-off at a lower priority.
+
+Release runs of 00b33a2
+-----------------------
+
+Both release runs passed on the build of the clean-checkout run, from a
+checkout inside the project's workspace, where the lock is found (28.5
+minutes for both)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS dqc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         1 of 1 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS dqc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.0
+-----------
+
 Runs: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10`` from a clean
 checkout of commit 149ab5a with an empty build folder, and ``signoff run
 --release`` on both levels from a checkout of commit 1651e88 (the same

@@ -183,4 +183,5 @@ worst drop sits at the memories' clock buffers. The early runs confirm the
 split of the limit between the levels, and the sign-off's ir check judges
 the final layouts. The same method on the final lane reads 0.50% on each
 rail, as the sign-off does. The lane's power here is 11 mW under the
-sign-off's 39.4 mW, and that difference was not traced.
+sign-off's 39.4 mW, and that difference was not traced here (release 1.1
+traces it: runs/eco-1.1.rst, Lane power).
