@@ -27,3 +27,4 @@ eco-4,0af3671,top,ECO stage and sign-off logic,,,,,,,eco-1.1.rst (equiv: apb_prd
 eco-5,0af3671,top,ECO stage and sign-off layout checks,+45.0,0,+8.2,0,0,3593,eco-1.1.rst (parasitics: 79 nets of unescaped new names)
 signoff-clean-1.1,b15ae07,both,whole sign-off and own checks (make signoff),+30.9 lane / +45.0 top,0,+11.1 lane / +8.2 top,0,0,3520 lane / 3593 top,signoff.rst (PASS both; frozen pass)
 ci-1.1,b15ae07,both,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 19.8 min beside the sign-off run)
+ci-1.1b,94c3dfd,both,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 17.5 min)

@@ -54,7 +54,8 @@ pins each way, at SS and FF.
 The layout and GDS of the ECO'd top equal the development build's byte for
 byte (GDS without write times). CI (``.ci/run`` on a shallow clone of
 b15ae07, without the 1.0 commit, empty HOME) passed in 19.8 minutes, run
-beside the sign-off at a lower priority.
+beside the sign-off at a lower priority, and again on a shallow clone of
+94c3dfd, the release documents' commit, in 17.5 minutes.
 
 Release runs of 00b33a2
 -----------------------
