@@ -281,3 +281,133 @@ changed how the release is built.
        and signed off by signoff/dqc_top_eco.toml with a [frozen] table.
      - ``make check-base``
 
+
+The 1.2 GHz grade
+-----------------
+
+The grade's plan (Crewel-DQC plan, section The 1.2 GHz grade) was first
+reviewed with its locked limits against the requirements and release 1.1's
+figures, budgets first, and the plan and limits were corrected before they
+were locked (rows 27 to 30). A second review, by an engineer with no part in
+the grade, then worked cases through the plan's grade section, the
+interface's and the locked limits against release 1.1's RTL, constraints
+and run records, before the grade's first layout (rows 31 to 38).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - Port budgets scaled with the period (374 and 418 ps) relaxed the
+       requirements: a west-edge input path of 400 ps signs off at
+       833 - 28 - 374 - 400 = +31 ps but fails by 15 ps against the
+       required 420 ps.
+     - serious
+     - ``load_*`` stays at 420 ps and ``result_*`` at 470 ps, each way, as
+       the neighbours' delays do not shrink with the period.
+     - sign-off timing of ``dqc_top_g1200`` (port budgets, constrained)
+   * - 28
+     - An area goal did not hold the slot: a top of 447.0 x 365.04 um passes
+       163,200 um2 but is 4.5 um wider than the slot, and a lane of 98.0 x
+       158.6 um narrows the gaps beside the keep-out from 9 to 4.9 um.
+     - serious
+     - Locked ceilings on die width and height at both levels, at release
+       1.1's outline.
+     - sign-off goals of both grade configurations, and the top's frozen
+       check
+   * - 29
+     - With the crossings' bound left at 937 ps, the Gray count can step 2
+       to 3 at E and 3 to 4 at E + 833 ps with bit 0 arriving 930 ps after
+       E; a pclk sample at E + 910 ps reads 111, which decodes as 5.
+     - serious
+     - ``max_delay_ns = 0.833`` in the top's grade limits, and every
+       ``set_max_delay`` of the grade at 833 ps or less.
+     - sign-off timing of ``dqc_top_g1200`` (sdc, constrained, crossings)
+   * - 30
+     - The core reset's minimum of 40 cycles lost the margin that the
+       interface gave for it: the APB side has seen the cleared count by
+       6T + 30 ns = 35.00 ns, while the core can leave reset at 42T =
+       34.99 ns.
+     - moderate
+     - The interface's grade section derives the minimum again from the
+       race that binds (row 37), and keeps 40 cycles, 10.8 ns to spare.
+     - ``+test=core_reset`` at 833 ps (exactly 40 cycles), and the grade's
+       reset bench
+   * - 31
+     - A launch register swapped to SLVT lands its data 14.2 ps earlier at
+       FF (8.7 ps for LVT), against the lane's FF hold of +11.1 ps; the 940
+       buffers that raised FF hold by 10 ps in an earlier trial took 69 to
+       77 um2, the lane's whole headroom.
+     - serious
+     - The Vt plan gives registers and the drivers of memory inputs LVT at
+       most, and swaps only cells on late paths.
+     - lane hold at FF and utilization in the grade's sign-off and
+       ``checks-grade-lane``
+   * - 32
+     - SLVT on every cell of a path under the target would take 6,507
+       cells, 27% of the lane, past both the 20% cap and the 25% limit.
+     - moderate
+     - LVT first; then SLVT worst slack first, up to a cap per stage, with
+       the share reported after each round.
+     - the Vt plan's report in the stage logs, and ``slvt_share.py`` in
+       ``checks-grade-lane`` and ``checks-grade-top``
+   * - 33
+     - The lane-port split of 200 ps for the top does not describe the
+       paths that cross it: flat at 937 ps, ``park_high`` to
+       ``u_lane3/u_load.entry[0][94]`` spends 586 ps in the top and about
+       210 ps in the lane, and ``result_ready`` (+65 ps flat at 937 ps)
+       comes to about -39 ps at 833 ps, while the lane's own run sees
+       hundreds of ps to spare on these pins.
+     - moderate
+     - The top's closure takes these paths with the lanes' real arcs, and
+       the flat and boundary checks read them at 833 ps.
+     - ``checks-grade-flat`` and ``checks-grade-boundary``
+   * - 34
+     - A bound of exactly one period with ``-ignore_clock_latency`` does not
+       keep the count's bits within one period once clock skew is added: an
+       820-ps bit 0 launched 30 ps late and a 10-ps bit 2 read 111 at a
+       sample 845 ps after E.
+     - moderate
+     - The grade bounds the count's 32 bits at 700 ps, leaving 100 ps for
+       the core tree's skew and 33 ps for the APB tree's.
+     - sign-off timing of ``dqc_top_g1200`` (the count's paths)
+   * - 35
+     - The top's IR share leaves 0.07 points at the scaled power, and LVT
+       and SLVT cells draw 5 to 31% more internal energy than RVT.
+     - moderate
+     - The grade's drop is measured after the Vt plan, on the routed
+       levels.
+     - the ir checks of ``dqc_lane_g1200`` and ``dqc_top_g1200``
+   * - 36
+     - At 833 ps the bench's start-up releases ``rst_n`` 36.5 ns after
+       ``presetn`` falls, inside the power-up rule's 40 ns, and its core
+       resets fall at one fixed phase of pclk, since 10 ns is 12.0048 core
+       periods.
+     - moderate
+     - Stated among the grade's known limitations; the grade's reset bench
+       applies the power-up rule at its limit and core resets at several
+       phases.
+     - the grade's reset bench
+   * - 37
+     - The interface derived 45 cycles from the late-edge case, while the
+       RTL takes the reset at the second edge; the race that binds is an
+       apply acknowledge cut short by the reset, which needs (N - 3)T over
+       20 ns, so N of 28 or more.
+     - minor
+     - The interface's grade section derives the minimum from that race,
+       and 40 cycles stand in both grades.
+     - ``+test=core_reset`` at 833 ps, and the grade's reset bench
+   * - 38
+     - Sign-off's frozen check holds pins, pin order and outline, but not
+       the bump pads or the keep-out.
+     - minor
+     - The grade's top takes release 1.1's bumps file as its supply
+       sources, and its abstract is compared with release 1.1's in
+       outline, pins, keep-out and pads.
+     - ``check-grade-views`` (scripts/lef_compare.py) and the frozen check
+       of ``dqc_top_g1200``

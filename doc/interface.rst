@@ -591,3 +591,48 @@ result and no buffered half-beat. ``flush`` is given only while ``stat_idle``
 is 1 and no half-beat is offered. ``cfg_*`` change only in the cycle after a
 flush. A row pair starts when its 2K inverse entries and C column words are
 stored. Results leave in row order, even row first.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade of Crewel-DQC has release 1.1's ports, registers, function
+and throughput in core cycles, with ``clk`` at 833 ps. ``pclk`` stays at
+10 ns and the scan clock at 100 MHz. What counts core cycles against the APB
+clock or against time changes as follows; every other figure of this
+document holds for both grades.
+
+- Results between two pclk samples. The core completes at most one result
+  in each clk cycle, and 10 ns holds 12.0 clk cycles at 833 ps, so 12 or 13
+  clk edges fall between two pclk edges. The Gray-coded count crosses within
+  one core period, so a sample may see a count up to one core cycle older or
+  newer than its neighbour saw: at most fourteen results pass between two
+  samples (twelve at 937 ps). This is far below 2^31, and `Results reached`_
+  holds as written.
+- Core reset minimum. ``rst_n`` must be held low for at least 40 clk cycles
+  in both grades (33.3 ns at 833 ps). The length that binds is set by an
+  apply whose acknowledge the reset cuts short. With ``rst_n`` falling just
+  after a clk edge E0, the core's reset synchronizer takes it at E2 (E3 when
+  the first edge resolves late), and the core's side of the crossings (the
+  result count, the apply's busy and acknowledge, the error requests) is
+  cleared at E4 (E5). An acknowledge that was high until then can still be
+  caught by the APB side at a pclk edge up to 5T after the fall, and the APB
+  side then drops its request two pclk edges later, so the drop reaches the
+  core by 6T + 20 ns. The core first samples the request (N + 3)T after the
+  fall, where N is the reset's length in cycles, and this must come after the
+  drop, or the core applies a second time after BUSY has fallen: (N - 3)T
+  must exceed 20 ns, so N is at least 28 at 833 ps and 25 at 937 ps. The
+  results-reached compare sees the core running again only through a
+  synchronizer as deep as the count's, which then already holds the cleared
+  count, and a target is disarmed once the APB side has seen the reset,
+  which takes NT over 10 ns. 40 cycles leave 37T - 20 ns = 10.8 ns at 833 ps
+  and 14.7 ns at 937 ps. The reason that `Resets`_ gives (the APB side has
+  seen the core's side at rest through its synchronizers, 6T + 30 ns after
+  the fall, before the core leaves reset at (N + 2)T) holds at 937 ps with
+  3.7 ns to spare, and at 833 ps it does not, which no logic needs. These
+  orderings rest on the crossing bounds, which sign-off times, and on this
+  count of edges. The bench's resets run without delays.
+- Unchanged in cycles: ``load_ready`` falls at the third or fourth clk edge
+  after ``rst_n`` falls and rises at the 13th or 14th after it rises;
+  ``presetn`` must be held low for at least 2 pclk cycles; at power-up or
+  when both resets start together, ``rst_n`` stays low until four pclk
+  cycles after ``presetn`` fell, besides its own minimum.

@@ -858,3 +858,137 @@ Budgets
    * - Scan chains
      - 4
      - 2 core, 1 APB
+
+The 1.2 GHz grade
+-----------------
+
+The chip has a variant whose HBM runs at 7.2 Gb/s a pin, and its core clock,
+a sixth of that, is 1.2 GHz (833 ps). Crewel-DQC is built for it as a second
+grade beside the 1.067 GHz one, with release 1.1's function and bench, in the
+same slot of the chip. The long-life grade (corners, derates and aging), the
+slew limits, the uncertainty, the port budgets, the clock insertion and skew
+limits, the SLVT share, the APB and scan clocks, the layers, the clock trunks
+and the keep-out are the 1.067 GHz grade's. Levels, instances, clocks, modes
+and port prefixes keep their names; the sign-off configurations are
+``dqc_lane_g1200`` and ``dqc_top_g1200``.
+
+.. list-table:: What the grade changes
+   :header-rows: 1
+
+   * - Item
+     - 1.067 GHz grade
+     - 1.2 GHz grade
+   * - ``clk`` period
+     - 937 ps
+     - 833 ps
+   * - Bound on every crossing (``set_max_delay``)
+     - 937 ps
+     - 833 ps
+   * - Lane ports, the top's part each way
+     - 200 ps (the lane keeps 737 ps)
+     - 200 ps (the lane keeps 633 ps)
+   * - Static IR drop, lane and top
+     - 0.8%, 1.7%
+     - 0.65%, 1.85%
+   * - Memory power, 256x64 and 256x128
+     - 3 and 5 mW
+     - 3.375 and 5.625 mW
+   * - Core reset minimum
+     - 40 clk cycles (37.5 ns)
+     - 40 clk cycles (33.3 ns)
+   * - Results between two pclk samples
+     - twelve at most
+     - fourteen at most
+   * - Top outline, pins, pin order, bumps, keep-out
+     - 442.53 x 365.04 um
+     - release 1.1's, unchanged
+   * - Lane outline
+     - 99.684 x 154.44 um
+     - at most release 1.1's
+
+Unchanged from the 1.067 GHz grade: ``load_*`` 420 ps and ``result_*`` 470 ps
+each way, APB 4.0 ns, the 28 and 8 ps of uncertainty, 150 ps on data nets and
+75 ps at every pin of the clock tree, insertion at most 595 ps and skew at
+most 100 ps across both levels, SLVT at most 25% of each level's cells, lane
+utilization 53%, row cycles x M at most 907, and scan at 100 MHz.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The port budgets are the neighbours' clock-to-output, wire and skew, which
+do not shrink with the period, so every port path loses the whole 104 ps.
+A top input leaves 833 - 28 - 420 = 385 ps for the input buffer and the wire
+to its register at the edge, and a top output 833 - 28 - 470 = 335 ps from
+its register. The lane's ports keep the 200 ps that the top takes at each
+side (its register's clock to output or setup, a buffer and the short wire
+across the spine edge, and up to 100 ps of skew between the levels), so a
+lane port path has 633 - 28 = 605 ps.
+
+Release 1.1 closes at 937 ps with LVT and RVT cells alone, with +30.9 ps at
+the lane, +45.0 ps at the top and +26.0 ps flat. At 833 ps these are about
+73, 59 and 78 ps short. A timing probe of release 1.1's placed lane under
+the grade's clock read -50.2 ps at SS (ideal clocks, placement parasitics),
+at a register of the second multiplier array, with 4,145 of its 25,536
+cells on paths that miss and 6,507 within 20 ps of missing. The lane lost
+about 25 ps between placement and the final layout at 937 ps (clock skew,
+routed wires), which gives the 73 ps.
+
+The places expected to bind are those of the first plan: the multiplier
+arrays, the accumulator update (an 8-way select and a 72-bit add in one
+cycle), the weight and column-value fanout into the accumulator bank, the
+memories' read paths (a typical view, derated 1.166 late at SS), the port
+paths, and at the top the load bus to the eight lanes around the keep-out.
+
+Vt plan
+~~~~~~~
+
+ASAP7's three flavours share each cell's footprint, so a cell changes its
+threshold without moving and without area. Release 1.1's lane has 72% RVT
+cells (17,437 of 24,088) and its top 90%, and no SLVT. The grade closes in
+this order, each step only as far as the paths ask:
+
+1. LVT, which is free: every cell on a setup path with less than 60 ps of
+   slack at placement becomes LVT.
+2. SLVT on the cones that still miss: every cell on a path under the target
+   becomes SLVT, up to 20% of the level's cells. The other 5 points of the
+   25% are kept for the clock-tree and routed rounds.
+3. Placement and tree changes that the worst paths call for.
+4. Only then an RTL change, with the path report that asks for it.
+
+The lane's footprint is fixed: 53% utilization leaves about 74 um2 of cell
+area, some 200 flops or 900 small buffers, so an added pipeline register on
+the accumulators (about 400 um2) would not fit. SLVT and LVT make short
+paths faster too, and hold at FF, with its 3% clock derate, asks for more
+delay cells; these come out of the same 74 um2. The Vt stage therefore
+swaps only cells on late paths, and hold repair keeps RVT and the delay
+cells.
+
+Constraints and flow of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is release 1.1 with one patch of its own on top. Its build makes a
+copy of release 1.0's sources in its build folder, applies release 1.1's
+patch and then the grade's, and runs the same make and scripts in that copy.
+The grade's patch changes:
+
+- the core period to 833 ps in both levels' functional SDC and design
+  descriptions, and the bound of every ``set_max_delay`` crossing to 833 ps;
+- the threshold flavours: SLVT is loaded beside LVT and RVT, barred to
+  synthesis and to the stock repairs, and given only by the Vt stage;
+- a Vt stage at each level after the placement repair, which applies the
+  Vt plan above and reports the share.
+
+Everything else (floorplans, pins, scan, clock trees, power grids, the ECO
+rounds, views and own checks) is release 1.1's flow. The top's outline,
+pins, pin order, bumps and keep-out come from the same floorplan script as
+release 1.1's, and sign-off's frozen check compares them with release
+1.1's routed top.
+
+Both grades from one tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's build stays as it was: its sources, scripts and targets are
+unchanged, and its lane and top still rebuild to the digests of release
+1.1's files (kept in the run records). The grade has its own targets and
+build folder. One make run builds release 1.1 and the grade, and signs off
+both levels of each.
