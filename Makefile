@@ -105,5 +105,10 @@ include flow/signoff.mk
 -include flow/boundary.mk
 -include flow/eco.mk
 
+# The 1.2 GHz grade, whose own make runs in a copy of the sources
+ifeq ($(GRADE),)
+-include flow/g1200.mk
+endif
+
 .PHONY: ci
 ci: $(CI_TARGETS)

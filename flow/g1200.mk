@@ -1,0 +1,146 @@
+# The 1.2 GHz grade
+# The grade is release 1.1 with a patch of its own. Its sources are a copy
+# of release 1.0's in the build folder, with release 1.1's patch and then the
+# grade's applied, and this same make runs in that copy with the grade's
+# build folders. Release 1.1's sources, targets and build stay as they are.
+
+GRADE_NAME := g1200
+GRADE_PATCH := grades/$(GRADE_NAME)/grade.patch
+GRADE_BUILD := $(BUILD)/$(GRADE_NAME)
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_COPIED := Makefile flow tools scripts rtl tb constraints designs sim model tests
+
+# The copy holds a link to the build folder, so that every path under
+# build/ reads the same from the project's root and from inside the copy.
+GRADE_SOURCES = $(sort $(shell find $(GRADE_COPIED) -type f))
+
+$(GRADE_SRC).inputs: FORCE
+	$(call stamp,$(ECO_PATCH) $(GRADE_PATCH) $(GRADE_SOURCES),$(GRADE_SRC) $(abspath $(BUILD)))
+
+$(GRADE_SRC)/.applied: $(GRADE_SRC).inputs
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(GRADE_COPIED) $(GRADE_SRC)/
+	ln -s $(abspath $(BUILD)) $(GRADE_SRC)/build
+	patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $(GRADE_PATCH)
+	sed -i -e 's#"\(rtl\|tb\|constraints\)/#"$(GRADE_SRC)/\1/#' $(GRADE_SRC)/designs/*.json
+	touch $@
+
+# The top's SDC as sign-off reads it from the project's root: the copy's,
+# with the interface constraints sourced from beside it. Inside the copy
+# they stay as release 1.1's scripts expect them.
+GRADE_SDC := $(GRADE_BUILD)/sdc
+
+$(GRADE_SDC)/.made: $(GRADE_SRC)/.applied
+	rm -rf $(GRADE_SDC)
+	mkdir -p $(GRADE_SDC)
+	cp $(GRADE_SRC)/constraints/dqc_top.*.sdc $(GRADE_SDC)/
+	sed -i -e 's#^source constraints/dqc_top\.#source $(GRADE_SDC)/dqc_top.#' $(GRADE_SDC)/dqc_top.*.sdc
+	touch $@
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_SRC)/.applied $(GRADE_SDC)/.made
+
+# $(call grade_make,targets): the targets, made in the copy
+grade_make = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD=$(GRADE_BUILD) GRADE=$(GRADE_NAME) \
+  THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) $(1)
+
+# Levels
+# The top is synthesized and placed against the grade's own lane views, so
+# it is made in a call of its own once they stand.
+.PHONY: grade-lane-place grade-lane grade-top-place grade-top
+grade-lane-place: $(GRADE_SRC)/.applied $(LANE_SYNTH)/dqc_lane.v
+	$(call grade_make,lane-place)
+
+grade-lane: $(GRADE_SRC)/.applied $(LANE_SYNTH)/dqc_lane.v
+	$(call grade_make,lane-final lane-views)
+
+grade-top-place: grade-lane
+	$(call grade_make,top-place)
+
+grade-top: grade-lane
+	$(call grade_make,top-eco top-gds top-views)
+
+# Release 1.1, kept as it was
+# Its lane, its ECO'd top and the views of both must equal those of the
+# build that release 1.1's sign-off read, whose digests
+# runs/release-1.1.sha256 keeps; GDS files without their write times.
+KEPT_RELEASE := 1.1
+KEPT_DIGESTS := runs/release-$(KEPT_RELEASE).sha256
+KEPT_FILES := $(filter dqc_lane/%,$(BASE_FILES)) \
+  $(addprefix $(notdir $(ECO_TOP))/,synth/dqc_top.v functional.def functional.v \
+    $(foreach corner,SS TT FF,functional.$(corner).spef) \
+    $(addprefix views/dqc_top.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef)))
+KEPT_GDS := dqc_lane/final.gds dqc_lane/views/dqc_lane.gds $(notdir $(ECO_TOP))/dqc_top.gds \
+  $(notdir $(ECO_TOP))/views/dqc_top.gds
+kept_digests = (cd $(BUILD) && sha256sum $(KEPT_FILES) && python3 $(CURDIR)/scripts/gds_digest.py $(KEPT_GDS))
+
+.PHONY: check-kept kept-digests
+check-kept:
+	@test -r $(KEPT_DIGESTS) || { echo "check-kept: $(KEPT_DIGESTS) is missing"; exit 1; }
+	@$(kept_digests) > $(BUILD)/kept.sha256
+	@grep -v '^#' $(KEPT_DIGESTS) | diff - $(BUILD)/kept.sha256 > $(BUILD)/kept.diff || { \
+	  echo "check-kept: these files differ from release $(KEPT_RELEASE)'s:"; grep '^>' $(BUILD)/kept.diff | cut -c3-; exit 1; }
+	@echo "check-kept: $$(wc -l < $(BUILD)/kept.sha256) files of the lane, the ECO'd top and their views equal release $(KEPT_RELEASE)'s"
+
+# The digests file itself, written from a build of release 1.1
+kept-digests:
+	{ echo "# generated-by: make kept-digests (flow/g1200.mk), from the build of release $(KEPT_RELEASE) that its sign-off read"; \
+	  $(kept_digests); } > $(KEPT_DIGESTS)
+
+# Sign-off of the grade
+GRADE_LANE_SIGNOFF := $(SIGNOFF) run signoff/dqc_lane_g1200.toml -D build=$(BUILD)
+GRADE_TOP_SIGNOFF := $(SIGNOFF) run signoff/dqc_top_g1200.toml -D build=$(BUILD)
+
+.PHONY: signoff-grade-lane signoff-grade-top signoff-grade-lane-timing signoff-grade-top-timing
+signoff-grade-lane: grade-lane
+	$(GRADE_LANE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-grade-top: grade-top $(GRADE_SDC)/.made
+	$(GRADE_TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-grade-lane-timing:
+	$(GRADE_LANE_SIGNOFF) --only $(LANE_SIGNOFF_TIMING) --out $(GRADE_BUILD)/signoff/lane_timing -j $(THREADS)
+
+signoff-grade-top-timing: $(GRADE_SDC)/.made
+	$(GRADE_TOP_SIGNOFF) --only $(TOP_TIMING_CHECKS),frozen --out $(GRADE_BUILD)/signoff/top_timing -j $(THREADS)
+
+# Own checks of the grade, as of release 1.1, made in the copy
+# The top's abstract must equal release 1.1's in outline, pins, keep-out and
+# pads, since the grade takes the same slot.
+.PHONY: checks-grade-lane checks-grade-top checks-grade-flat checks-grade-boundary check-grade-views
+checks-grade-lane: grade-lane
+	$(call grade_make,checks-lane)
+
+checks-grade-top: grade-top
+	$(call grade_make,checks-top)
+
+checks-grade-flat: grade-top
+	$(call grade_make,checks-flat)
+
+checks-grade-boundary: grade-top
+	$(call grade_make,checks-boundary)
+
+check-grade-views: grade-top $(ECO_VIEWS)/dqc_top.lef
+	$(call grade_make,check-top-views)
+	python3 scripts/lef_compare.py $(ECO_VIEWS)/dqc_top.lef $(GRADE_BUILD)/dqc_top/views/dqc_top.lef
+
+# CI: the grade's function checks at 833 ps, and both levels placed and
+# checked early
+.PHONY: ci-function-grade ci-early-grade
+ci-function-grade: $(GRADE_SRC)/.applied
+	$(GRADE_LANE_SIGNOFF) --only $(FUNCTION_CHECKS) --out $(GRADE_BUILD)/signoff/lane_function -j $(THREADS)
+	$(GRADE_TOP_SIGNOFF) --only $(FUNCTION_CHECKS) --out $(GRADE_BUILD)/signoff/top_function -j $(THREADS)
+
+ci-early-grade: grade-top-place $(GRADE_SDC)/.made
+	$(GRADE_LANE_SIGNOFF) --early $(GRADE_BUILD)/dqc_lane/place.def --out $(GRADE_BUILD)/signoff/lane_early
+	$(GRADE_TOP_SIGNOFF) --early $(GRADE_BUILD)/dqc_top/place.def --out $(GRADE_BUILD)/signoff/top_early
+
+CI_TARGETS += ci-function-grade ci-early-grade
+
+# Everything, from a clean checkout to GDS, for both grades
+# Release 1.1 is built and signed off first, as before, and shown equal to
+# release 1.1's files; then the grade, whose top is held to release 1.1's.
+SIGNOFF_STEPS += check-kept grade-lane grade-top signoff-grade-lane checks-grade-lane \
+  signoff-grade-top checks-grade-top checks-grade-flat checks-grade-boundary check-grade-views
