@@ -48,7 +48,8 @@ grade_make = $(MAKE) --no-print-directory -C $(GRADE_SRC) BUILD=$(GRADE_BUILD) G
 
 # Levels
 # The top is synthesized and placed against the grade's own lane views, so
-# it is made in a call of its own once they stand.
+# it is made in a call of its own once they stand. Its signal pins come from
+# release 1.0's top floorplan, which release 1.1 kept.
 .PHONY: grade-lane-place grade-lane grade-top-place grade-top
 grade-lane-place: $(GRADE_SRC)/.applied $(LANE_SYNTH)/dqc_lane.v
 	$(call grade_make,lane-place)
@@ -56,10 +57,10 @@ grade-lane-place: $(GRADE_SRC)/.applied $(LANE_SYNTH)/dqc_lane.v
 grade-lane: $(GRADE_SRC)/.applied $(LANE_SYNTH)/dqc_lane.v
 	$(call grade_make,lane-final lane-views)
 
-grade-top-place: grade-lane
+grade-top-place: grade-lane $(TOP)/floorplan.odb
 	$(call grade_make,top-place)
 
-grade-top: grade-lane
+grade-top: grade-lane $(TOP)/floorplan.odb
 	$(call grade_make,top-eco top-gds top-views)
 
 # Release 1.1, kept as it was
