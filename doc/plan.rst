@@ -942,26 +942,41 @@ paths, and at the top the load bus to the eight lanes around the keep-out.
 Vt plan
 ~~~~~~~
 
-ASAP7's three flavours share each cell's footprint, so a cell changes its
-threshold without moving and without area. Release 1.1's lane has 72% RVT
-cells (17,437 of 24,088) and its top 90%, and no SLVT. The grade closes in
-this order, each step only as far as the paths ask:
+ASAP7's three flavours share each cell's footprint and pins, so a cell
+changes its threshold without moving, without area and, on a routed level,
+without a new wire. Release 1.1's lane has 72% RVT cells (17,437 of 24,088)
+and its top 90%, and no SLVT. The grade closes in this order, each step only
+as far as the paths ask:
 
-1. LVT, which is free: every cell on a setup path with less than 60 ps of
-   slack at placement becomes LVT.
-2. SLVT on the cones that still miss: every cell on a path under the target
-   becomes SLVT, up to 20% of the level's cells. The other 5 points of the
-   25% are kept for the clock-tree and routed rounds.
-3. Placement and tree changes that the worst paths call for.
-4. Only then an RTL change, with the path report that asks for it.
+1. LVT, which is free: at placement every cell on a setup path with less
+   than 80 ps of slack becomes LVT, and after the clock tree every cell with
+   less than 60 ps.
+2. SLVT on the cones that still miss, worst slack first: every gate on a
+   path with less than 30 ps of slack at placement (20 ps after the lane's
+   tree, 15 ps after the top's), up to 22% of the level's cells at
+   placement and 24% after the tree. The last point of the 25% stays free,
+   since hold and repair cells add to the count.
+3. Registers and the drivers of memory inputs become LVT at most. Each also
+   launches short paths, and SLVT there would cost more hold cells than the
+   lane has room for (Crewel-DQC design review, row 31).
+4. On the routed level, misses left over go to LVT and then SLVT by the
+   same rule, and the drivers of nets over the slew limit to SLVT, with no
+   new wire. Cells with less than 30 ps of hold slack keep their flavour.
+5. Placement and tree changes that the worst paths call for, and only then
+   an RTL change, with the path report that asks for it.
 
 The lane's footprint is fixed: 53% utilization leaves about 74 um2 of cell
 area, some 200 flops or 900 small buffers, so an added pipeline register on
-the accumulators (about 400 um2) would not fit. SLVT and LVT make short
+the accumulators (about 400 um2) would not fit. For the same reason the
+grade's lane is release 1.1's netlist: synthesized at 833 ps it came out
+198 um2 larger, over 53% before the tree and hold cells, and the Vt plan
+gains the time at no area (runs/g1200-trials.rst). SLVT and LVT make short
 paths faster too, and hold at FF, with its 3% clock derate, asks for more
-delay cells; these come out of the same 74 um2. The Vt stage therefore
-swaps only cells on late paths, and hold repair keeps RVT and the delay
-cells.
+delay cells; these come out of the same 74 um2.
+
+The clock trees are built as in release 1.1, for 50 ps of slew at the tree
+builder's estimate, which keeps 25 ps of margin at SS below the 75-ps limit
+for the routed wires.
 
 Constraints and flow of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -973,16 +988,23 @@ The grade's patch changes:
 
 - the core period to 833 ps in both levels' functional SDC and design
   descriptions, and the bound of every ``set_max_delay`` crossing to 833 ps;
+- the lane's netlist, which is release 1.1's;
 - the threshold flavours: SLVT is loaded beside LVT and RVT, barred to
-  synthesis and to the stock repairs, and given only by the Vt stage;
-- a Vt stage at each level after the placement repair, which applies the
-  Vt plan above and reports the share.
+  synthesis and to the repairs, and given only by the Vt plan;
+- the Vt plan at each level after the placement repair and after the clock
+  tree, and the Vt ECO ahead of the top's last repair round, each of which
+  reports the share;
+- fill of all three flavours, since each gap takes its neighbours' implant;
+- the top's signal pins, which are given the shapes of release 1.1's;
+- a bound of 700 ps on the result count's 32 synchronizer inputs
+  (Crewel-DQC design review, row 34).
 
-Everything else (floorplans, pins, scan, clock trees, power grids, the ECO
+Everything else (floorplans, scan, clock trees, power grids, the ECO
 rounds, views and own checks) is release 1.1's flow. The top's outline,
-pins, pin order, bumps and keep-out come from the same floorplan script as
-release 1.1's, and sign-off's frozen check compares them with release
-1.1's routed top.
+bumps and keep-out come from the same floorplan script as release 1.1's,
+and its pins from release 1.0's floorplan, which release 1.1 kept.
+Sign-off's frozen check compares outline, pins and pin order with release
+1.1's routed top, and the abstract comparison adds the keep-out and pads.
 
 Both grades from one tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,15 +17,20 @@ GRADE_SOURCES = $(sort $(shell find $(GRADE_COPIED) -type f))
 $(GRADE_SRC).inputs: FORCE
 	$(call stamp,$(ECO_PATCH) $(GRADE_PATCH) $(GRADE_SOURCES),$(GRADE_SRC) $(abspath $(BUILD)))
 
+# The copy is made beside the old one and then put in its place, so that
+# a run that reads the old one meanwhile finds it whole.
 $(GRADE_SRC)/.applied: $(GRADE_SRC).inputs
-	rm -rf $(GRADE_SRC)
-	mkdir -p $(GRADE_SRC)
-	cp -r $(GRADE_COPIED) $(GRADE_SRC)/
-	ln -s $(abspath $(BUILD)) $(GRADE_SRC)/build
-	patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
-	patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $(GRADE_PATCH)
-	sed -i -e 's#"\(rtl\|tb\|constraints\)/#"$(GRADE_SRC)/\1/#' $(GRADE_SRC)/designs/*.json
-	touch $@
+	rm -rf $(GRADE_SRC).new $(GRADE_SRC).old
+	mkdir -p $(GRADE_SRC).new
+	cp -r $(GRADE_COPIED) $(GRADE_SRC).new/
+	ln -s $(abspath $(BUILD)) $(GRADE_SRC).new/build
+	patch -d $(GRADE_SRC).new -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(GRADE_SRC).new -p1 -s --no-backup-if-mismatch < $(GRADE_PATCH)
+	sed -i -e 's#"\(rtl\|tb\|constraints\)/#"$(GRADE_SRC)/\1/#' $(GRADE_SRC).new/designs/*.json
+	touch $(GRADE_SRC).new/.applied
+	if [ -d $(GRADE_SRC) ]; then mv $(GRADE_SRC) $(GRADE_SRC).old; fi
+	mv $(GRADE_SRC).new $(GRADE_SRC)
+	rm -rf $(GRADE_SRC).old
 
 # The top's SDC as sign-off reads it from the project's root: the copy's,
 # with the interface constraints sourced from beside it. Inside the copy
@@ -33,10 +38,11 @@ $(GRADE_SRC)/.applied: $(GRADE_SRC).inputs
 GRADE_SDC := $(GRADE_BUILD)/sdc
 
 $(GRADE_SDC)/.made: $(GRADE_SRC)/.applied
-	rm -rf $(GRADE_SDC)
 	mkdir -p $(GRADE_SDC)
-	cp $(GRADE_SRC)/constraints/dqc_top.*.sdc $(GRADE_SDC)/
-	sed -i -e 's#^source constraints/dqc_top\.#source $(GRADE_SDC)/dqc_top.#' $(GRADE_SDC)/dqc_top.*.sdc
+	for file in $(GRADE_SRC)/constraints/dqc_top.*.sdc; do \
+	  sed -e 's#^source constraints/dqc_top\.#source $(GRADE_SDC)/dqc_top.#' $$file > $(GRADE_SDC)/$$(basename $$file).part; \
+	  mv -f $(GRADE_SDC)/$$(basename $$file).part $(GRADE_SDC)/$$(basename $$file); \
+	done
 	touch $@
 
 .PHONY: grade-sources
@@ -145,3 +151,14 @@ CI_TARGETS += ci-function-grade ci-early-grade
 # release 1.1's files; then the grade, whose top is held to release 1.1's.
 SIGNOFF_STEPS += check-kept grade-lane grade-top signoff-grade-lane checks-grade-lane \
   signoff-grade-top checks-grade-top checks-grade-flat checks-grade-boundary check-grade-views
+
+# Pictures of the grade's levels, drawn in the copy
+doc/images/dqc_lane_g1200_%.png: $(GRADE_SRC)/.applied
+	mkdir -p $(GRADE_SRC)/doc/images
+	$(call grade_make,doc/images/dqc_lane_$*.png)
+	cp -f $(GRADE_SRC)/doc/images/dqc_lane_$*.png $@
+
+doc/images/dqc_top_g1200_%.png: $(GRADE_SRC)/.applied
+	mkdir -p $(GRADE_SRC)/doc/images
+	$(call grade_make,doc/images/dqc_top_$*.png)
+	cp -f $(GRADE_SRC)/doc/images/dqc_top_$*.png $@
