@@ -133,6 +133,13 @@ check-grade-views: grade-top $(ECO_VIEWS)/dqc_top.lef
 	$(call grade_make,check-top-views)
 	python3 scripts/lef_compare.py $(ECO_VIEWS)/dqc_top.lef $(GRADE_BUILD)/dqc_top/views/dqc_top.lef
 
+# The grade's core-reset bench, run by the simulator as well, since
+# sign-off counts an extra bench for coverage and mutants and leaves it out
+# at a release
+.PHONY: check-grade-reset
+check-grade-reset: $(GRADE_SRC)/.applied
+	CHECK_LOGS=$(GRADE_BUILD)/checks scripts/reset_bench.sh --design $(GRADE_SRC)/designs/dqc_top.json --period 0.833
+
 # CI: the grade's function checks at 833 ps, and both levels placed and
 # checked early
 .PHONY: ci-function-grade ci-early-grade
@@ -144,12 +151,12 @@ ci-early-grade: grade-top-place $(GRADE_SDC)/.made
 	$(GRADE_LANE_SIGNOFF) --early $(GRADE_BUILD)/dqc_lane/place.def --out $(GRADE_BUILD)/signoff/lane_early
 	$(GRADE_TOP_SIGNOFF) --early $(GRADE_BUILD)/dqc_top/place.def --out $(GRADE_BUILD)/signoff/top_early
 
-CI_TARGETS += ci-function-grade ci-early-grade
+CI_TARGETS += ci-function-grade check-grade-reset ci-early-grade
 
 # Everything, from a clean checkout to GDS, for both grades
 # Release 1.1 is built and signed off first, as before, and shown equal to
 # release 1.1's files; then the grade, whose top is held to release 1.1's.
-SIGNOFF_STEPS += check-kept grade-lane grade-top signoff-grade-lane checks-grade-lane \
+SIGNOFF_STEPS += check-kept grade-lane grade-top check-grade-reset signoff-grade-lane checks-grade-lane \
   signoff-grade-top checks-grade-top checks-grade-flat checks-grade-boundary check-grade-views
 
 # Pictures of the grade's levels, drawn in the copy

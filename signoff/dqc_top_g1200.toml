@@ -58,6 +58,17 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Core resets at the grade's minimum, at many phases of both clocks and in
+# mid-traffic, and both resets together at the power-up rule's limit
+# (grades/g1200/README.rst). The main bench's resets all fall at one phase
+# of pclk at 833 ps.
+[[extra_bench]]
+top = "dqc_reset_tb"
+files = ["grades/g1200/dqc_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=minimum", "+test=lengths", "+test=traffic +seed=1", "+test=traffic +seed=2",
+            "+test=apply_pending", "+test=joint"]
+
 # Unread inputs
 [[allow]]
 what = "unread_input"

@@ -246,3 +246,9 @@ def test_gds_digest_fails_on_a_truncated_stream(tmp_path):
     code, output = run(tmp_path, "scripts/gds_digest.py", cut)
     assert code == 1
     assert "truncated" in output
+
+
+def test_reset_bench_fails_on_release_1_0_rtl(tmp_path):
+    code, output = run(tmp_path, "scripts/reset_bench.sh", "--design", ROOT / "designs" / "dqc_top.json")
+    assert code == 1
+    assert "FAIL: 6 of 6 runs of the reset bench" in output
