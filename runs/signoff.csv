@@ -15,6 +15,22 @@ dqc_lane,setup_slack_ns,0.030875
 dqc_lane,synth_cells,19960
 dqc_lane,timed_endpoints,17000
 dqc_lane,wire_length_um,146596
+dqc_lane_g1200,bench_multipliers,2
+dqc_lane_g1200,bench_row_cycles,440
+dqc_lane_g1200,bench_workload_from_ns,779.3
+dqc_lane_g1200,bench_workload_to_ns,5731.5
+dqc_lane_g1200,cell_area_um2,3574.68
+dqc_lane_g1200,core_area_um2,14851
+dqc_lane_g1200,die_area_um2,15395.2
+dqc_lane_g1200,excepted_endpoints,0
+dqc_lane_g1200,exceptions,2
+dqc_lane_g1200,hold_slack_ns,0.008435
+dqc_lane_g1200,period_ns,0.833
+dqc_lane_g1200,power_mw,44.7672
+dqc_lane_g1200,setup_slack_ns,0.027653
+dqc_lane_g1200,synth_cells,19960
+dqc_lane_g1200,timed_endpoints,17000
+dqc_lane_g1200,wire_length_um,146991
 dqc_top,bench_multipliers,2
 dqc_top,bench_row_cycles,440
 dqc_top,bench_workload_from_ns,729.3
