@@ -67,3 +67,21 @@ dqc_top_eco,setup_slack_ns,0.045024
 dqc_top_eco,synth_cells,15903
 dqc_top_eco,timed_endpoints,23814
 dqc_top_eco,wire_length_um,325818
+dqc_top_g1200,bench_multipliers,2
+dqc_top_g1200,bench_row_cycles,440
+dqc_top_g1200,bench_workload_from_ns,779.3
+dqc_top_g1200,bench_workload_to_ns,5731.5
+dqc_top_g1200,cell_area_um2,3602.78
+dqc_top_g1200,core_area_um2,155104
+dqc_top_g1200,die_area_um2,161541
+dqc_top_g1200,excepted_endpoints,446
+dqc_top_g1200,exceptions,16
+dqc_top_g1200,hold_slack_ns,0.00054
+dqc_top_g1200,max_delays_ns,1.533
+dqc_top_g1200,period_ns,0.833
+dqc_top_g1200,power_mw,370.493
+dqc_top_g1200,row_cycles_scaled,880
+dqc_top_g1200,setup_slack_ns,0.016418
+dqc_top_g1200,synth_cells,16127
+dqc_top_g1200,timed_endpoints,23814
+dqc_top_g1200,wire_length_um,317564
