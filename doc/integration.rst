@@ -3,8 +3,10 @@ Crewel-DQC integration notes
 
 Crewel-DQC is delivered as one hard macro, ``dqc_top``, with a die of
 442.53 x 365.04 um in ASAP7. It contains eight hardened copies of
-``dqc_lane`` and the top's own logic, and it is built for a 1.067 GHz core
-clock (937 ps) at the long-life grade. The chip places it between the NTT
+``dqc_lane`` and the top's own logic, and it is built at the long-life
+grade for a 1.067 GHz core clock (937 ps) and, from release 1.2, in a
+second grade for 1.2 GHz (833 ps) in the same slot (`The 1.2 GHz grade`_).
+The sections after that one give the 1.067 GHz grade's figures. The chip places it between the NTT
 cluster's DMA, which drives its load port on the west edge, and the
 Merkle-hash engines, which take results from its result port on the east
 edge. Firmware reaches it over APB on the north edge, and the tester reaches
@@ -46,6 +48,49 @@ view of the block stays as it was:
 
 The lanes are release 1.0's, unchanged: their GDS, LEF, Liberty, netlist and
 SPEF equal 1.0's (``make check-base``, runs/eco-1.1.rst).
+
+The 1.2 GHz grade
+-----------------
+
+Release 1.2 adds a grade of the block for a 1.2 GHz core clock (833 ps),
+with release 1.1's function and registers, for the same slot of the chip.
+Either grade drops into a floorplan made for release 1.1:
+
+- The abstract equals release 1.1's in outline, pins, pin order, keep-out
+  and pads (``make check-grade-views``, which compares the two LEF files
+  and reads the grade's views back), and sign-off's frozen check holds the
+  pins, pin order and outline against release 1.1's routed top. The bump
+  grids, the monitor's keep-out and the clock pins stay where the sections
+  below give them.
+- The grade's views have the same file names as in the table below, under
+  ``build/g1200/dqc_top/views/`` and ``build/g1200/dqc_lane/views/``, built
+  by ``make grade-top`` and ``make grade-lane``. The Liberty views at SS,
+  TT and FF are written with the grade's derates, each in a session of its
+  own, as release 1.1's. The grade's SDC, as its sign-off read them, are
+  ``build/g1200/sdc/dqc_top.func.sdc`` and ``dqc_top.shift.sdc``, which
+  source ``dqc_top.interface.sdc`` beside them and the committed
+  ``constraints/grade.tcl``: they differ from release 1.1's in the period
+  and in the crossings' bounds (833 ps, and 700 ps on the result count's
+  synchronizer).
+- The port budgets are release 1.1's at both grades: ``load_*`` 420 ps and
+  ``result_*`` 470 ps each way, APB 4.0 ns, counted from the mean clock
+  arrival at the port registers. In the grade's top that arrival is
+  418.2, 307.4 and 252.0 ps for ``clk`` at SS, TT and FF (release 1.1:
+  421.8, 306.0 and 247.6 ps), with at most 4.7, 4.2 and 5.4 ps between a
+  port register and the mean (659 registers), and 148.9, 106.7 and 85.4 ps
+  for ``pclk``, from ``signoff run signoff/dqc_top_g1200.toml --only
+  clocks`` on the build of the clean-checkout run (runs/signoff.rst),
+  which passed all 16 items. The chip's registers on the load and result
+  interfaces should see ``clk`` that much after the block's pin.
+- ``rst_n``'s minimum is 40 clk cycles in both grades, 33.3 ns at 833 ps
+  (Crewel-DQC interface, section The 1.2 GHz grade); the power-up rule
+  (``rst_n`` low until four pclk cycles after ``presetn`` fell) and the
+  2-pclk minimum of ``presetn`` are unchanged. Firmware that polls
+  ``RESULTS`` sees up to fourteen results between two samples, against
+  twelve at 937 ps.
+- Power rises with the clock. The grade's lane draws 44.8 mW at TT on
+  the workload, against 39.4 mW at 937 ps, and the top 370.5 mW in all (release 1.1: 325.7 mW),
+  both with the memories' stated power counted twice (doc/release.rst).
 
 Hand-off views
 --------------

@@ -1,6 +1,201 @@
 Crewel-DQC releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.2 GHz grade (``clk`` at 833 ps) for the chip's variant
+whose HBM runs at 7.2 Gb/s a pin, beside the 1.067 GHz grade of release 1.1.
+Both take the same slot: the 1.2 GHz top has release 1.1's outline, pins,
+pin order, bumps and keep-out, and its lane fits release 1.1's lane
+outline. The function is release 1.1's, the results-reached event
+included, and the bench that tests it is release 1.1's, run at 833 ps.
+Crewel-DQC plan, section The 1.2 GHz grade, gives the budgets and the Vt
+plan, and Crewel-DQC interface, section The 1.2 GHz grade, the figures that
+count core cycles.
+
+Build
+~~~~~
+
+Release 1.1's build stays as it was. Its sources, scripts and targets are
+unchanged, and ``make check-kept`` compares its lane, its ECO'd top and
+their views, 31 files, with the digests of release 1.1's sign-off build
+(runs/release-1.1.sha256; GDS files without their write times). The grade
+is release 1.1 with one patch of its own, ``grades/g1200/grade.patch``,
+which make applies after release 1.1's to a copy of release 1.0's sources
+in ``build/g1200/src`` (flow/g1200.mk), and the same make then builds the
+grade in ``build/g1200/``. Its sign-off configurations are
+``signoff/dqc_lane_g1200.toml`` and ``signoff/dqc_top_g1200.toml``, with
+the grade's locked limits, and the top's holds a ``[frozen]`` table with
+release 1.1's routed top as its start and pins, pin order and outline
+kept.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+f7a1a1b, with an empty build folder, passed every step for both grades
+(runs/signoff.rst), and ``signoff run --release`` then passed on all four
+configurations on the same build, from that commit and from the two commits
+that add its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - IR drop (limit)
+     - Cells as placed
+   * - ``dqc_lane`` (1.067 GHz, release 1.0's)
+     - SIGNOFF PASS, 28 checks; 29 with ``--release``
+     - +30.9 ps
+     - +11.1 ps
+     - 0.50% (0.8%)
+     - 24,088
+   * - ``dqc_top_eco`` (1.067 GHz, release 1.1's)
+     - SIGNOFF PASS, 30 checks; 31 with ``--release``
+     - +45.0 ps
+     - +8.2 ps
+     - 1.36% VDD, 1.58% VSS (1.7%)
+     - 23,894
+   * - ``dqc_lane_g1200``
+     - SIGNOFF PASS, 28 checks; 29 with ``--release``
+     - +27.7 ps
+     - +8.4 ps
+     - 0.51% VDD, 0.57% VSS (0.65%)
+     - 24,605
+   * - ``dqc_top_g1200``
+     - SIGNOFF PASS, 30 checks; 31 with ``--release``
+     - +16.4 ps
+     - +0.5 ps (FF)
+     - 1.55% VDD, 1.80% VSS (1.85%)
+     - 23,956
+
+The grade's top passes the frozen check against release 1.1's routed top
+(pins, pin order and outline unchanged), the goals (the slot's width and
+height, row cycles x M = 880 against 907), and its levels check on the
+grade's lanes. The project's own checks passed in the same run:
+``check-kept``, the grade's reset bench (6 runs), clock slew at every tree
+pin (51.5 ps in the lane, 51.7 ps at the top, at SS), the trunk layers
+(100% at both levels), the SLVT share (6.1% and 0.2%), utilization (52.8%),
+the scan shift through 4 and 35 chains, the four-state reset check on the
+patched RTL and on the netlists, flat clock insertion and skew, flat setup
+and hold (+21.1 ps setup, +22.2 and +2.1 ps hold at SS and FF), and the
+lane boundary (views at most 1.2 ps kinder and 4.8 ps stricter than flat
+timing). One failed: the read-back of the grade's top views, whose Liberty
+reads the load inputs' hold at SS 14.5 ps below the routed top (Known
+limitations). The comparison of the abstract with release 1.1's, which
+``make signoff`` did not reach after that failure, passed when run alone on
+the same build: outline, 553 pins and the keep-out equal.
+
+What the grade changed
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Constraints: ``clk`` at 833 ps at both levels, every crossing's bound at
+  833 ps, and the result count's 32 synchronizer inputs at 700 ps, so that
+  their bits land within one core period of each other with the clock skew
+  of both trees counted (Crewel-DQC design review, row 34). The port
+  budgets, uncertainty, derates and slew limits are unchanged.
+- Threshold flavours: SLVT is loaded beside LVT and RVT and given only by
+  the Vt plan (flow/g1200/vt_plan.tcl): LVT on every cell of a late path
+  at placement, then SLVT worst slack first on the gates of paths that
+  still miss, up to 22% at placement and 24% after the clock tree, with
+  registers and the drivers of memory inputs held to LVT for hold. The
+  repairs that follow may size SLVT cells back, so the routed lane keeps
+  6.1% and the routed top 0.2% (limit 25%). Cells that were RVT
+  in release 1.1's lane went from 72% to 45% (11,159 of 24,605).
+- Layout: the lane is release 1.1's netlist, placed and routed afresh in
+  release 1.1's outline, 24,605 cells and 3,574.7 um2, 52.8% utilization, 55 um2 more than release 1.1. Synthesis at 833 ps gave
+  198 um2 more logic, which the outline can't take (runs/g1200-trials.rst).
+  The top is synthesized at 833 ps (16,127 cells against 15,903), placed and
+  routed afresh, with its signal pins given the shapes of release 1.1's
+  (flow/g1200/pin_plan.tcl). Its last repair round tries threshold swaps
+  first (flow/g1200/vt_eco.tcl), which need no new wires; on the top as
+  built, nothing was left for it to mend.
+- Clock trees: built as in release 1.1. The lane's insertion is
+  169 ps at SS (skew 15.2 ps) and the flat insertion 459.8 ps at SS (release 1.1: 474.1 ps).
+- No RTL changed, and the bench and the known-answer cases are release
+  1.1's. A bench of the grade's own, ``grades/g1200/dqc_reset_tb.sv``,
+  applies core resets of the minimum length at many phases of both clocks
+  and in mid-traffic, and both resets together at the power-up rule's
+  limit, since the main bench's resets all fall at one phase of pclk at
+  833 ps.
+- Timing before and after, setup at SS: the lane from +30.9 ps at 937 ps to
+  +27.7 ps at 833 ps, the top from +45.0 ps to +16.4 ps, flat from
+  +26.0 ps to +21.1 ps.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Release 1.1's limitations stand for both grades: the SRAMs' typical-only
+  timing views (their paths, power and IR drop are estimates), Liberty
+  views of the functional mode only, one lane view arc about 11 ps
+  pessimistic, and the result port's rate in the bench's passing check.
+- Sign-off adds the locked memory power to the memories' own Liberty power,
+  as traced in runs/eco-1.1.rst. It stands in both grades' limits, on the
+  safe side. At 833 ps the limits state 3.375 and 5.625 mW a memory, 18.0 mW
+  a lane, and the lane's sign-off counts 31.6 mW of memory power, so the
+  views' own 13.6 mW is counted twice: the grade's lane power of
+  44.8 mW and its IR drop are high by 13.6 mW a lane, and the top's by
+  109 mW (release 1.1: 12.15 and 97 mW).
+- The grade's top reads 1.80% of static drop on VSS (1.55% on VDD) against
+  its share of 1.85%, at ``u_lane4``, with 370.5 mW in all. The drop counts
+  the memories' power twice (above), so the true margin is wider, but the
+  figure that sign-off judges leaves 0.05 points.
+- The grade's top meets hold at FF by 0.5 ps, from ``result_ready`` into
+  ``u_result_port.result_data[90]`` (flat across both levels, +2.1 ps at
+  FF), and setup by 16.4 ps from
+  ``load_data[55]`` into its port register. The port paths sit between the 385-ps setup window after an
+  input and the hold that an input with a minimum delay of 0 needs at FF
+  against a register clocked at the late derate. The development build of
+  the same commit's sources with 8 threads, in place of the default 6,
+  gave +6.3 ps of hold and +17.8 ps of setup (runs/g1200-trials.rst). A
+  hold margin in the top's route and ECO stages, or delay cells on
+  ``result_ready``'s fanout, would give the first figure room.
+- The clock-tree slew that rose at release 1.1's ECO, from 51.0 to 56.6 ps
+  at ``clkbuf_leaf_147_clock_trunk6710/A`` at SS, is traced: the net into
+  that pin, ``clknet_7_2__f_clock_trunk6710``, keeps its wires (the same
+  52 resistors, 1,877 ohms in both parasitics files), and its driver's
+  input slew is unchanged (19.8 and 19.9 ps), but its coupling capacitance
+  rose from 2.5 to 5.9 fF (111 to 173 coupling entries) while its ground
+  capacitance fell from 11.1 to 10.1 fF, 13.6 to 15.9 fF in all. Of the new
+  coupling, 4.4 fF is to eight nets of the ECO (its slew buffers and new
+  cone, routed beside the trunk net in the middle channel). The driver's
+  output slew rose from 48.8 to 53.7 ps with that load. The grade's top is
+  placed afresh and reads 51.7 ps at SS.
+- The reset orderings that depend on a late synchronizer edge rest on the
+  crossing bounds, which sign-off times, and on the count of edges in the
+  interface; the benches run without delays, and their resets always see
+  the early edge (grades/g1200/README.rst). The main bench's start-up
+  releases ``rst_n`` 36.5 ns after ``presetn`` falls at 833 ps, inside the
+  power-up rule's 40 ns; the grade's reset bench applies the rule at its
+  limit.
+- The port registers of the grade's top, at the west and east edges, bind:
+  each is clocked at the early derate against a budget that counts from
+  the mean arrival, and its path carries delay cells for hold at FF, so
+  little of the 385 ps after an input is left.
+- The read-back of the grade's top views (``check-grade-views``) fails:
+  the Liberty view at SS reads the load inputs' hold 14.5 ps below the
+  routed top (49.2 against 63.7 ps), past the check's 10 ps, and at FF
+  3.0 ps below. Every other group and corner is within 5.7 ps, and the
+  view errs on the strict side, so a chip that times against it sees less
+  hold slack than there is. The development build read 21.2 and 12.4 ps
+  below. The cause was not traced; release 1.1's views, written by the
+  same scripts, pass the same check. The abstract's comparison with release
+  1.1's, which the same target runs after it, passes when run alone on the
+  clean build. This is the one row of signoff/pending.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone with the full history::
+
+    make ci                                   # the test command
+    make signoff SIGNOFF_FLAGS=--record       # both grades, sign-off and own checks
+    make grade-lane grade-top                 # the 1.2 GHz grade alone, views in build/g1200/
+
 Release 1.1
 -----------
 

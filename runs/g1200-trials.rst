@@ -1,7 +1,7 @@
 The 1.2 GHz grade: trials and full pass
 =======================================
 
-Runs: the development build of commits 5cd8b1d to 09c9d2a, with the grade's
+Runs: the development build, from before commit 5cd8b1d up to 09c9d2a, with the grade's
 make (flow/g1200.mk) and 6 or 8 threads. Slack is setup at SS with aging,
 5% OCV and 28 ps of uncertainty, at 833 ps. Placed figures are with ideal
 clocks and placement parasitics, routed ones on the extracted wires. The
@@ -148,3 +148,21 @@ arrival, which costs about 85 ps at SS, and the same paths carry up to
 130 ps of hold delay cells for FF, so little of the 385 ps is left. The
 repairs gave most of the top's SLVT back for size, and the routed top has
 24,295 cells, 0.2% SLVT.
+
+Sign-off and the clean build
+----------------------------
+
+The development build's T2 passed sign-off's timing with +17.8 ps of setup
+and +6.3 ps of hold (``signoff run`` on the build of 09c9d2a's sources),
+and the grade's lane passed every check. The top's IR then read 1.25% on
+VSS while the lanes' power was missing, since the levels check found no
+passing lane run yet; with the lane's run recorded, each lane counts its
+44.77 mW and the top read 1.55% on VDD and 1.80% on VSS, against 1.85%.
+
+The clean-checkout run builds with the default 6 threads, where the
+development build had used 8 for the grade. The lane came out the same,
+byte for byte, but the top placed and routed differently: +16.4 ps of setup
+and +2.5 ps of hold at the eco stage's estimate, and +16.4 ps and +0.5 ps
+(FF, ``result_ready`` into ``u_result_port.result_data[90]``) at sign-off,
+which passed. Its worst setup path is a port path too, from ``load_data[55]``
+into ``u_load_port.main_beat[55]`` (doc/release.rst, Known limitations).

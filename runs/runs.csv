@@ -28,3 +28,12 @@ eco-5,0af3671,top,ECO stage and sign-off layout checks,+45.0,0,+8.2,0,0,3593,eco
 signoff-clean-1.1,b15ae07,both,whole sign-off and own checks (make signoff),+30.9 lane / +45.0 top,0,+11.1 lane / +8.2 top,0,0,3520 lane / 3593 top,signoff.rst (PASS both; frozen pass)
 ci-1.1,b15ae07,both,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 19.8 min beside the sign-off run)
 ci-1.1b,94c3dfd,both,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 17.5 min)
+g1200-probe,before 5cd8b1d,lane,release 1.1's placed lane timed at 833 ps,-50.2,-5328.5,,,,3520,g1200-trials.rst (Vt plan alone: +33.9 at 22% SLVT)
+g1200-lane-B,before 5cd8b1d,lane,placement (netlist synthesized at 833 ps),+44.6,0,,,,3656,g1200-trials.rst (53.4% utilization; not kept)
+g1200-lane-A,before 5cd8b1d,lane,placement (release 1.1's netlist),+49.4,0,,,,3483,g1200-trials.rst (52.2%; kept)
+g1200-lane,09c9d2a,lane,GDS and sign-off,+27.7,0,+8.4,0,0,3575,g1200-trials.rst (SIGNOFF PASS with --record)
+g1200-top-T0,before 5cd8b1d,top,route and ECO round,-63.4,,,0,,,g1200-trials.rst (ECO round's slew buffer on a 28-fF wire)
+g1200-top-T1,5cd8b1d,top,route (Vt ECO first),+11.1,0,+8.2,0,,,g1200-trials.rst (frozen failed: 480 pins moved)
+g1200-top-T2,09c9d2a,top,GDS and sign-off,+17.8,0,+6.3,0,0,3613,g1200-trials.rst (pins of release 1.1; IR 1.55%/1.80%)
+signoff-clean-1.2,f7a1a1b,both grades,whole sign-off and own checks (make signoff),+27.7 lane / +16.4 top (1.2 GHz),0,+8.4 lane / +0.5 top (1.2 GHz),0,0,3575 lane / 3603 top (1.2 GHz),signoff.rst (PASS on all four; check-grade-views failed)
+ci-1.2,f7a1a1b,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 43 min beside the sign-off runs)

@@ -1,14 +1,114 @@
 Sign-off of both levels
 =======================
 
-Release 1.1: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a
+Release 1.2: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a
+clean clone of commit f7a1a1b with its full history and an empty build
+folder, made inside the project's workspace so that the lock is checked, and
+``signoff run --release`` on all four configurations from checkouts of
+f7a1a1b and of the commits that add the record of that run (858f14c for the
+grade's lane, 58530a0 for its top) on the same build. Release 1.1's and
+1.0's runs follow below.
+
+Clean-checkout run of f7a1a1b
+-----------------------------
+
+The run took 161 minutes (9,662 s), beside the release runs of release 1.1's
+configurations and CI, under a load of 8 to 18 on 15 cores. Every step
+passed but the last, ``check-grade-views``::
+
+    FAIL: load in hold at SS: view 49.2 ps, routed top 63.7 ps
+    FAIL: the Liberty view's port slack strays more than 3 ps above or 10 ps below the routed top's
+    make signoff: failed: check-grade-views
+
+The abstract comparison that the same target runs after the read-back was
+then run alone on the same build, and passed::
+
+    lef_compare: build/dqc_top_eco/views/dqc_top.lef against build/g1200/dqc_top/views/dqc_top.lef
+      pins: 553 in the new abstract, 553 in the old, 0 changed
+    PASS: outline, pins, keep-out and pads equal
+
+Release 1.1's lane, ECO'd top and views came out equal to release 1.1's::
+
+    check-base: the frozen sources equal release 1.0's (commit 8cca9925abc8b575310bc2ee94df5b98cfdf5e00)
+    check-base: 31 files of the lane and the routed top equal release 1.0's
+    SIGNOFF PASS dqc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    check-kept: 31 files of the lane, the ECO'd top and their views equal release 1.1's
+
+The lock now passes in the clean run too (28 and 30 checks against 27 and
+29 at release 1.1), and every own check of release 1.1 repeats its figures.
+The 1.2 GHz grade::
+
+    PASS: 6 runs of the reset bench at 0.833 ns
+    figures: synth_cells=19960 die_area_um2=15395 core_area_um2=14851 cell_area_um2=3574.7 power_mw=44.767 period_ns=0.833 setup_slack_ns=0.027653 hold_slack_ns=0.008435
+    SIGNOFF PASS dqc_lane_g1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    worst clock slew 51.5 ps at u_results.entry[1][107]$_DFFE_PP_/CLK (limit 75 ps)
+    wire above the leaf buffers: 1079.8 um on M5 and M6, 0.0 um elsewhere, 4.2 um of pin access left out
+    utilization 52.8%: cells 3575 um2, taps 59 um2, macros 4213 um2 over a core of 97.52 x 152.28 um
+    SLVT share 6.1% (limit 25%)
+    PASS: 4 chains of dqc_lane shift
+    figures: synth_cells=16127 die_area_um2=1.6154e+05 cell_area_um2=3602.8 power_mw=370.49 period_ns=0.833 setup_slack_ns=0.016418 hold_slack_ns=0.00054 row_cycles_scaled=880
+    PASS  frozen       3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS dqc_top_g1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+    worst clock slew 51.7 ps at u_column1.offsets[0]$_DFFE_PP_/CLK (limit 75 ps)
+    wire above the leaf buffers: 3159.0 um on M6 and M7, 0.0 um elsewhere, 18.4 um of pin access left out
+    cells 23956: RVT 15635, LVT 8268, SLVT 53, SRAM 0
+    PASS: 35 chains of dqc_top shift
+    PASS: control outputs of dqc_top are known after reset
+    insertion 459.8 ps at u_column2.pass_data[80]$_DFF_P_/CLK (limit 595 ps)
+    skew 22.6 ps late, from u_lane0/u_constants.selected[28]$_DFF_P_/CLK to u_column2.pass_data[80]$_DFF_P_/CLK
+    setup: worst slack 21.1 ps, total 0.0 ps, 0 endpoints failing        (flat, SS)
+    hold: worst slack 22.2 ps, total 0.0 ps, 0 endpoints failing         (flat, SS)
+    hold: worst slack 2.1 ps, total 0.0 ps, 0 endpoints failing          (flat, FF)
+
+The grade's lane reads 0.51% IR drop on VDD and 0.57% on VSS (limit
+0.65%), mutants 29 of 30 and 19 of 20, coverage 329 of 329 lines and 116 of
+116 branches. Its layout equals the development build's byte for byte.
+The grade's top reads 1.55% IR drop on VDD and 1.80% on VSS (limit 1.85%)
+with each lane counted at its own run's 44.77 mW, mutants 29 of 30 and 20
+of 20 with the reset bench counted in, coverage 702 of 702 lines and 291 of
+291 branches, and the frozen check finds no change of pins, pin order or
+outline against release 1.1's routed top. Its worst setup path runs from
+``load_data[55]`` into its port register (+16.4 ps) and its worst hold path
+from ``result_ready`` into ``u_result_port.result_data[90]`` at FF
+(+0.5 ps). The lane boundary read the views at most 1.2 ps kinder and
+4.8 ps stricter than flat timing at the five worst lane pins each way. The
+top was built with 6 threads and differs from the development build's,
+which used 8 (runs/g1200-trials.rst).
+
+Release runs
+------------
+
+From a checkout in the project's workspace, on the build of the run above,
+with the lock and the record checked::
+
+    SIGNOFF PASS dqc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dqc_lane_g1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dqc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dqc_top_g1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+The release runs were made without ``--record``: the command refuses it
+with ``--release`` ("CI and releases compare figures with the record; write
+it in a run of your own"), so the record is the clean run's, committed. Its
+rows for release 1.1's configurations came out equal to the committed ones.
+
+CI (``.ci/run`` on a shallow clone of f7a1a1b, empty HOME) passed in 43
+minutes, run at a low priority beside the sign-off runs under a load of 12
+to 18 on 15 cores; the same on 87343df, with less beside it, took 33
+minutes.
+
+Release 1.1
+-----------
+
+Runs: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a
 clean clone of commit b15ae07 with its full history and an empty build
 folder, and ``signoff run --release`` on both levels from a checkout of
-commit 00b33a2 (the same sources with the record of that run and a log excerpt in tools/README.rst) on the same
-build. Release 1.0's runs follow below.
+commit 00b33a2 (the same sources with the record of that run and a log
+excerpt in tools/README.rst) on the same build.
 
 Clean-checkout run of b15ae07
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every step of ``make signoff`` passed, in 62 minutes. The base steps
 first::
@@ -58,7 +158,7 @@ beside the sign-off at a lower priority, and again on a shallow clone of
 94c3dfd, the release documents' commit, in 17.5 minutes.
 
 Release runs of 00b33a2
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Both release runs passed on the build of the clean-checkout run, from a
 checkout inside the project's workspace, where the lock is found (28.5
