@@ -183,7 +183,12 @@ Known limitations
   view errs on the strict side, so a chip that times against it sees less
   hold slack than there is. The development build read 21.2 and 12.4 ps
   below. The cause was not traced; release 1.1's views, written by the
-  same scripts, pass the same check. The abstract's comparison with release
+  same scripts, pass the same check (1.3 ps below there). One candidate,
+  not checked: the routed top's budgets count from a reference register
+  (``u_column1.park_data[79]`` at SS, 371.5 ps early and 451.8 ps late),
+  and the timer credits the clock path that it shares with each port
+  register, which a view referenced to the clock port cannot carry, so a
+  tree that shares that path differently moves the gap. The abstract's comparison with release
   1.1's, which the same target runs after it, passes when run alone on the
   clean build. This is the one row of signoff/pending.
 
