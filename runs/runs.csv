@@ -37,3 +37,4 @@ g1200-top-T1,5cd8b1d,top,route (Vt ECO first),+11.1,0,+8.2,0,,,g1200-trials.rst 
 g1200-top-T2,09c9d2a,top,GDS and sign-off,+17.8,0,+6.3,0,0,3613,g1200-trials.rst (pins of release 1.1; IR 1.55%/1.80%)
 signoff-clean-1.2,f7a1a1b,both grades,whole sign-off and own checks (make signoff),+27.7 lane / +16.4 top (1.2 GHz),0,+8.4 lane / +0.5 top (1.2 GHz),0,0,3575 lane / 3603 top (1.2 GHz),signoff.rst (PASS on all four; check-grade-views failed)
 ci-1.2,f7a1a1b,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 43 min beside the sign-off runs)
+ci-1.2b,bbe9afa,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 35 min alone)

@@ -96,7 +96,10 @@ rows for release 1.1's configurations came out equal to the committed ones.
 CI (``.ci/run`` on a shallow clone of f7a1a1b, empty HOME) passed in 43
 minutes, run at a low priority beside the sign-off runs under a load of 12
 to 18 on 15 cores; the same on 87343df, with less beside it, took 33
-minutes.
+minutes, and on bbe9afa, the release documents' commit, alone, 35 minutes.
+The grade's part of CI (its lane to views, its top to placement, both
+levels' function checks and early runs) is most of the rise from release
+1.1's 18 to 20 minutes.
 
 Release 1.1
 -----------
