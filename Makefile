@@ -47,11 +47,13 @@ SYNTH_EFFORT ?= high
 # Content stamps
 # $(call stamp,files,words) writes the checksums of the files and the words
 # into the target, and leaves the target untouched when they are unchanged,
-# so that a stage reruns only when the content of its inputs changes.
+# so that a stage reruns only when the content of its inputs changes. The
+# scratch file is the shell's own, since chains of make signoff may test
+# one stamp at the same time.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) /dev/null; echo '$(strip $(2))'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ sha256sum $(1) /dev/null; echo '$(strip $(2))'; } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 .PHONY: FORCE
@@ -104,11 +106,26 @@ include flow/signoff.mk
 -include flow/views.mk
 -include flow/boundary.mk
 -include flow/eco.mk
+-include flow/r13.mk
 
 # The 1.2 GHz grade, whose own make runs in a copy of the sources
 ifeq ($(GRADE),)
 -include flow/g1200.mk
 endif
+
+# Thread counts
+# The router's results depend on its thread count, so each layout stage
+# runs with the count that built its released layout, whatever THREADS is.
+# In the 1.2 GHz grade every stage took the grade's default of 6.
+LANE_LAYOUT_THREADS := 6
+LANE_VIEW_THREADS := $(if $(GRADE),6,4)
+TOP_LAYOUT_THREADS := $(if $(GRADE),6,4)
+$(LANE)/%: override private THREADS := $(LANE_LAYOUT_THREADS)
+$(LANE_VIEWS)/%: override private THREADS := $(LANE_VIEW_THREADS)
+$(TOP)/%: override private THREADS := $(TOP_LAYOUT_THREADS)
+$(TOP_VIEWS)/%: override private THREADS := $(TOP_LAYOUT_THREADS)
+$(ECO_TOP)/% $(ECO_VIEWS)/%: override private THREADS := 4
+$(R13)/%: override private THREADS := 4
 
 .PHONY: ci
 ci: $(CI_TARGETS)

@@ -80,25 +80,45 @@ ir-early: $(LANE)/place.odb $(TOP)/place.odb
 	echo "make ir-early: both levels within their share"
 
 # Everything, from a clean checkout to GDS
-# Release 1.1: release 1.0's lane and routed top rebuilt from the frozen
-# sources and shown equal to release 1.0's, the functional ECO on that top,
-# and the sign-off and own checks of the lane and of the ECO'd top. Each step
-# runs even when an earlier one fails, so one run reports every miss, and
-# the target fails at the end if any did. A clone without release 1.0's
-# commit fails the first step, and nothing later is signed off.
-SIGNOFF_STEPS := check-base-sources lane-final lane-views top-eco top-gds top-views check-base \
-  signoff-lane checks-lane eco-gds signoff-eco checks-eco checks-eco-flat checks-eco-boundary \
-  eco-views check-eco-views
+# First, in turn, the steps that build what every release reads: release
+# 1.0's lane and routed top from the frozen sources, shown equal to release
+# 1.0's, and the functional ECO that makes release 1.1's top. Then the
+# chains of each release's sign-off and own checks side by side, each in
+# turn and with its output in a log of its own. Each step runs even when an
+# earlier one fails, so one run reports every miss, and the target fails at
+# the end if any did. A clone without release 1.0's commit fails the first
+# step, and nothing later is signed off.
+SIGNOFF_STEPS := check-base-sources lane-final lane-views top-eco top-gds top-views check-base eco-gds eco-views
+SIGNOFF_CHAINS := release11
+SIGNOFF_CHAIN_release11 := signoff-lane checks-lane signoff-eco checks-eco checks-eco-flat checks-eco-boundary check-eco-views
+SIGNOFF_LOGS := $(BUILD)/signoff-chains
+
+# $(call signoff_steps,steps): runs the steps in turn and prints the failed ones last
+define signoff_steps
+	failed=""; \
+	for step in $(1); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "failed:$$failed"
+endef
 
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	  if [ "$$step" = check-base-sources ] && [ -n "$$failed" ]; then \
-	    echo "make signoff: stopped: release 1.1 is built only on release 1.0's own sources"; exit 1; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	@$(MAKE) --no-print-directory check-base-sources || { \
+	  echo "make signoff: stopped: release 1.1 is built only on release 1.0's own sources"; exit 1; }
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@{ $(call signoff_steps,$(filter-out check-base-sources,$(SIGNOFF_STEPS))); } 2>&1 | tee $(SIGNOFF_LOGS)/common.log
+	@for chain in $(SIGNOFF_CHAINS); do \
+	  echo "== chain $$chain: $(SIGNOFF_LOGS)/$$chain.log"; \
+	  ( $(MAKE) --no-print-directory signoff-chain-$$chain > $(SIGNOFF_LOGS)/$$chain.log 2>&1 ) & \
+	done; wait
+	@for chain in $(SIGNOFF_CHAINS); do \
+	  echo "== chain $$chain"; grep -h -e '^== ' -e '^SIGNOFF ' -e '^PASS' -e '^FAIL' -e '^failed:' $(SIGNOFF_LOGS)/$$chain.log; \
+	done
+	@failed="$$(cat $(SIGNOFF_LOGS)/*.log | sed -n 's/^failed://p' | tr -s ' ')"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+signoff-chain-%:
+	@$(call signoff_steps,$(SIGNOFF_CHAIN_$*))
