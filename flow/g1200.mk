@@ -96,6 +96,86 @@ kept-digests:
 	{ echo "# generated-by: make kept-digests (flow/g1200.mk), from the build of release $(KEPT_RELEASE) that its sign-off read"; \
 	  $(kept_digests); } > $(KEPT_DIGESTS)
 
+# Release 1.2, kept as it was
+# Release 1.3 starts from the grade's routed lane and top, so both, their
+# views and the grade's top netlist must equal those of the build that
+# release 1.2's sign-off read, whose digests runs/release-1.2.sha256 keeps.
+KEPT12_DIGESTS := runs/release-1.2.sha256
+KEPT12_FILES := $(addprefix $(GRADE_NAME)/, \
+  $(addprefix dqc_lane/,final.def final.v $(foreach corner,SS TT FF,final.$(corner).spef) \
+    $(addprefix views/dqc_lane.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef))) \
+  $(addprefix dqc_top/,synth/dqc_top.v eco.def eco.v $(foreach corner,SS TT FF,eco.$(corner).spef) \
+    $(addprefix views/dqc_top.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef))))
+KEPT12_GDS := $(addprefix $(GRADE_NAME)/,dqc_lane/final.gds dqc_lane/views/dqc_lane.gds dqc_top/dqc_top.gds dqc_top/views/dqc_top.gds)
+kept12_digests = (cd $(BUILD) && sha256sum $(KEPT12_FILES) && python3 $(CURDIR)/scripts/gds_digest.py $(KEPT12_GDS))
+
+.PHONY: check-kept12 kept12-digests
+check-kept12:
+	@test -r $(KEPT12_DIGESTS) || { echo "check-kept12: $(KEPT12_DIGESTS) is missing"; exit 1; }
+	@$(kept12_digests) > $(BUILD)/kept12.sha256
+	@grep -v '^#' $(KEPT12_DIGESTS) | diff - $(BUILD)/kept12.sha256 > $(BUILD)/kept12.diff || { \
+	  echo "check-kept12: these files differ from release 1.2's:"; grep '^>' $(BUILD)/kept12.diff | cut -c3-; exit 1; }
+	@echo "check-kept12: $$(wc -l < $(BUILD)/kept12.sha256) files of the grade's lane, top and their views equal release 1.2's"
+
+# The digests file itself, written from the build that release 1.2's
+# sign-off read
+kept12-digests:
+	{ echo "# generated-by: make kept12-digests (flow/g1200.mk), from the build of release 1.2 that its sign-off read"; \
+	  $(kept12_digests); } > $(KEPT12_DIGESTS)
+
+# Release 1.3 of the grade
+# Its sources are a copy with release 1.1's patch, the grade's and release
+# 1.3's applied, and the grade's make builds its levels (flow/r13.mk).
+GRADE_R13_SRC := $(GRADE_BUILD)/r13/src
+
+$(GRADE_R13_SRC).inputs: FORCE
+	$(call stamp,$(ECO_PATCH) $(GRADE_PATCH) $(R13_PATCH) $(GRADE_SOURCES),)
+
+$(GRADE_R13_SRC)/.applied: $(GRADE_R13_SRC).inputs
+	$(call r13_sources,$(GRADE_R13_SRC),$(ECO_PATCH) $(GRADE_PATCH),$(GRADE_COPIED))
+
+.PHONY: grade-r13-lane grade-r13-top
+grade-r13-lane: grade-lane $(GRADE_R13_SRC)/.applied
+	$(call grade_make,r13-lane)
+
+grade-r13-top: grade-r13-lane grade-top
+	$(call grade_make,r13-top)
+
+GRADE_R13_LANE_SIGNOFF := $(SIGNOFF) run signoff/dqc_lane_g1200_r13.toml -D build=$(BUILD)
+GRADE_R13_TOP_SIGNOFF := $(SIGNOFF) run signoff/dqc_top_g1200_r13.toml -D build=$(BUILD)
+
+.PHONY: signoff-grade-r13-lane signoff-grade-r13-top signoff-grade-r13-top-timing
+signoff-grade-r13-lane: grade-r13-lane
+	$(GRADE_R13_LANE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-grade-r13-top: grade-r13-top
+	$(GRADE_R13_TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-grade-r13-top-timing:
+	$(GRADE_R13_TOP_SIGNOFF) --only $(TOP_TIMING_CHECKS),frozen --out $(GRADE_BUILD)/r13/signoff/top_timing -j $(THREADS)
+
+.PHONY: checks-grade-r13-lane checks-grade-r13-top checks-grade-r13-flat checks-grade-r13-boundary check-grade-r13-views
+checks-grade-r13-lane: grade-r13-lane
+	$(call grade_make,checks-r13-lane)
+
+checks-grade-r13-top: grade-r13-top
+	$(call grade_make,checks-r13-top)
+
+checks-grade-r13-flat: grade-r13-top
+	$(call grade_make,checks-r13-flat)
+
+checks-grade-r13-boundary: grade-r13-top
+	$(call grade_make,checks-r13-boundary)
+
+check-grade-r13-views: grade-r13-top
+	$(call grade_make,check-r13-views)
+
+# CI: release 1.3's function checks of the grade's top
+.PHONY: ci-function-grade-r13
+ci-function-grade-r13: $(GRADE_R13_SRC)/.applied
+	$(GRADE_R13_TOP_SIGNOFF) --only $(FUNCTION_CHECKS) --out $(GRADE_BUILD)/r13/signoff/top_function -j $(THREADS)
+CI_TARGETS += ci-function-grade-r13
+
 # Sign-off of the grade
 GRADE_LANE_SIGNOFF := $(SIGNOFF) run signoff/dqc_lane_g1200.toml -D build=$(BUILD)
 GRADE_TOP_SIGNOFF := $(SIGNOFF) run signoff/dqc_top_g1200.toml -D build=$(BUILD)
@@ -154,10 +234,15 @@ ci-early-grade: grade-top-place $(GRADE_SDC)/.made
 CI_TARGETS += ci-function-grade check-grade-reset ci-early-grade
 
 # Everything, from a clean checkout to GDS, for both grades
-# Release 1.1 is built and signed off first, as before, and shown equal to
-# release 1.1's files; then the grade, whose top is held to release 1.1's.
-SIGNOFF_STEPS += check-kept grade-lane grade-top check-grade-reset signoff-grade-lane checks-grade-lane \
-  signoff-grade-top checks-grade-top checks-grade-flat checks-grade-boundary check-grade-views
+# Release 1.1's files are shown equal to its release's, and the grade's
+# levels are built and shown equal to release 1.2's, before the chains of
+# sign-off and checks of each release start (flow/signoff.mk).
+SIGNOFF_STEPS += check-kept grade-lane grade-top check-kept12
+SIGNOFF_CHAINS += release12 release13_g1200
+SIGNOFF_CHAIN_release12 := check-grade-reset signoff-grade-lane checks-grade-lane signoff-grade-top checks-grade-top \
+  checks-grade-flat checks-grade-boundary check-grade-views
+SIGNOFF_CHAIN_release13_g1200 := grade-r13-lane grade-r13-top signoff-grade-r13-lane checks-grade-r13-lane \
+  signoff-grade-r13-top checks-grade-r13-top checks-grade-r13-flat checks-grade-r13-boundary check-grade-r13-views
 
 # Pictures of the grade's levels, drawn in the copy
 doc/images/dqc_lane_g1200_%.png: $(GRADE_SRC)/.applied

@@ -252,3 +252,92 @@ def test_reset_bench_fails_on_release_1_0_rtl(tmp_path):
     code, output = run(tmp_path, "scripts/reset_bench.sh", "--design", ROOT / "designs" / "dqc_top.json")
     assert code == 1
     assert "FAIL: 6 of 6 runs of the reset bench" in output
+
+
+def spare_inventory(tmp_path, *options, change=None):
+    layout = CASES / "spare_top.def"
+    if change is not None:
+        text = layout.read_text()
+        assert change[0] in text
+        layout = tmp_path / "spare_top.def"
+        layout.write_text(text.replace(*change))
+    return run(tmp_path, "scripts/spare_inventory.py", layout, "--lef", CASES / "spare_block.lef", *options)
+
+
+def test_spare_inventory_passes_two_clusters(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "top", "--distance", "5", "--max-utilization", "20",
+                                   "--revision", "0x02", "--csv", tmp_path / "spares.csv")
+    assert code == 0, output
+    assert "spares: 17 cells in 2 clusters" in output
+    assert "control registers: 10 match" in output
+    assert "distance to the nearest cluster: maximum 4.6 um, mean 1.8 um" in output
+    assert "utilization 15.60%" in output
+    assert "revision cells: 0x02" in output
+    rows = (tmp_path / "spares.csv").read_text().splitlines()
+    assert len(rows) == 18
+    assert "spare_01_delay,delay cell,HB1xp67_ASAP7_75t_R,xp67,RVT,14.526,1.485,01,u_apb" in rows
+
+
+def test_spare_inventory_fails_on_a_register_too_far(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "top", "--distance", "4")
+    assert code == 1
+    assert "FAIL: 1 of 10 control registers lie farther than 4 um from every cluster (worst 4.6 um, " \
+           "u_queue.entry[3])" in output
+
+
+def test_spare_inventory_fails_over_the_utilization_limit(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "top", "--max-utilization", "15")
+    assert code == 1
+    assert "FAIL: utilization 15.60% is over 15%" in output
+
+
+def test_spare_inventory_fails_on_an_slvt_flop(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "top",
+                                   change=("spare_01_sdf0 SDFHx1_ASAP7_75t_L", "spare_01_sdf0 SDFHx1_ASAP7_75t_SL"))
+    assert code == 1
+    assert "FAIL: 1 of 3 spare registers are SLVT (spare_01_sdf0)" in output
+
+
+def test_spare_inventory_fails_on_a_lane_flop_without_scan(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "lane", "--control", "u_apb.*",
+                                   change=("spare_00_sdf0 SDFHx1_ASAP7_75t_L", "spare_00_sdf0 DFFHQNx1_ASAP7_75t_L"))
+    assert code == 1
+    assert "FAIL: 1 of 2 spare flops have no scan input (spare_00_sdf0)" in output
+
+
+def test_spare_inventory_fails_on_the_wrong_revision(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "top", "--revision", "0x03")
+    assert code == 1
+    assert "FAIL: the revision cells give 0x02, not 0x03" in output
+
+
+def test_spare_inventory_fails_on_a_bit_driven_twice(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "top", change=(
+        "( u_revision.g_bit\\[2\\].u_low L ) ( u_apb.apb_prdata\\[2\\] D )",
+        "( u_revision.g_bit\\[2\\].u_low L ) ( u_revision.g_bit\\[2\\].u_high H ) ( u_apb.apb_prdata\\[2\\] D )"))
+    assert code == 1
+    assert "FAIL: revision bit 2 is driven by 2 of its two cells" in output
+
+
+def test_spare_inventory_fails_without_spares(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "top", change=("spare_0", "extra_0"))
+    assert code == 1
+    assert "FAIL: no spare cells" in output
+
+
+def test_spare_inventory_fails_without_control_registers(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "top", "--control", "u_sequencer.*")
+    assert code == 1
+    assert "FAIL: no register matches the control patterns u_sequencer.*" in output
+
+
+def test_spare_inventory_fails_on_an_unreadable_component(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "top", change=("    - u_control.gate", "    u_control.gate"))
+    assert code == 1
+    assert "COMPONENTS: cannot read 'u_control.gate'" in output
+
+
+def test_spare_inventory_fails_without_its_layout(tmp_path):
+    code, output = run(tmp_path, "scripts/spare_inventory.py", "--level", "lane", tmp_path / "missing.def")
+    assert code == 1
+    assert "FAIL: [Errno 2] No such file or directory" in output
