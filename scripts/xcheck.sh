@@ -46,6 +46,16 @@ elif [ ${#files[@]} -eq 0 ]; then
   done
   files+=(sim/*.sv)
 fi
+
+# RTL that places kit cells itself, such as the revision cells, also takes
+# the cells' models
+if [ ${#netlists[@]} -eq 0 ] && grep -q -l -E '\b[A-Z][A-Za-z0-9]*_ASAP7_75t_[LRS]L?\b' "${files[@]}" 2>/dev/null; then
+  source scripts/cell_models.sh
+  cell_models "$work/models" >"$work/models.list" || exit 1
+  mapfile -t models <"$work/models.list"
+  files=("${models[@]}" "${files[@]}")
+fi
+
 for file in "${files[@]}"; do
   if [ ! -r "$file" ]; then
     echo "FAIL: cannot read $file"
