@@ -1,8 +1,9 @@
 # Sign-off of the lane partition dqc_lane, release 1.3 at 1.2 GHz: release
 # 1.2's routed lane with the spare clusters of the engineering-change stage
-# (flow/r13.mk), from the grade's release 1.3 copy of the sources
+# (flow/r13.mk). Release 1.3 leaves the lane's sources as they are, so the
+# design and constraints are the grade's.
 include = "signoff/dqc_lane_g1200.limits.toml"
-design = "$build/g1200/r13/src/designs/dqc_lane.json"
+design = "$build/g1200/src/designs/dqc_lane.json"
 
 # A run against another build folder passes it with -D.
 [vars]
@@ -10,11 +11,11 @@ build = "build"
 
 [[mode]]
 name = "func"
-sdc = ["$build/g1200/r13/src/constraints/dqc_lane.func.sdc"]
+sdc = ["$build/g1200/src/constraints/dqc_lane.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["$build/g1200/r13/src/constraints/dqc_lane.shift.sdc"]
+sdc = ["$build/g1200/src/constraints/dqc_lane.shift.sdc"]
 
 [files]
 synth = "$build/dqc_lane/synth/dqc_lane.v"
@@ -27,6 +28,8 @@ gds = "$build/g1200/r13/dqc_lane/change.gds"
 [frozen]
 start = "$build/g1200/dqc_lane/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*_sdf0", "spare_*_sdf1", "spare_*_icg"]
+reason = "the spare flops and clock gates are new cells with their clock pins tied low, off the tree, which sign-off counts as added sinks"
 
 [[macro]]
 name = "fakeram_256x64"

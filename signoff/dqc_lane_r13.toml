@@ -27,6 +27,8 @@ gds = "$build/r13/dqc_lane/change.gds"
 [frozen]
 start = "$build/dqc_lane/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*_sdf0", "spare_*_sdf1", "spare_*_icg"]
+reason = "the spare flops and clock gates are new cells with their clock pins tied low, off the tree, which sign-off counts as added sinks"
 
 [[macro]]
 name = "fakeram_256x64"

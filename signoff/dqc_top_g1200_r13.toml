@@ -29,6 +29,8 @@ gds = "$build/g1200/r13/dqc_top/dqc_top.gds"
 [frozen]
 start = "$build/g1200/dqc_top/eco.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*_sdf0", "spare_*_sdf1", "spare_*_icg"]
+reason = "the spare flops and clock gates are new cells with their clock pins tied low, off the tree, which sign-off counts as added sinks"
 
 # Hold margin at FF, which release 1.2 met by 0.5 ps; the layout alone
 # moved its worst path by about 6 ps (Crewel-DQC plan, section Hold at FF on
