@@ -14,12 +14,13 @@ ECO_COPIED := rtl tb constraints designs
 
 # Release 1.0, the start of the ECO
 # The tree's frozen sources must be the 1.0 commit's, which check-base
-# proves from the history, and the lane and routed top that they build must
+# proves from the history (of the test inputs only the bench's known-answer
+# files, since the check scripts' cases are not read by the build), and the lane and routed top that they build must
 # equal release 1.0's, whose digests runs/release-1.0.sha256 keeps. A clone
 # without that commit stops here with the reason.
 BASE_RELEASE := 1.0
 BASE_COMMIT := 8cca9925abc8b575310bc2ee94df5b98cfdf5e00
-BASE_FROZEN := rtl tb constraints designs model sim tests/cases tools/synth.tcl tools/tools.mk tools/equivalence.sh \
+BASE_FROZEN := rtl tb constraints designs model sim tests/cases/kat_*.mem tools/synth.tcl tools/tools.mk tools/equivalence.sh \
   tools/hooks/net_layers.tcl tools/hooks/activity.sh tools/hooks/simulate.sh flow/common flow/lane \
   $(filter-out flow/top/eco_%,$(wildcard flow/top/*.tcl)) \
   flow/top/abstract.py flow/top/bump_sources.py flow/top/gds.py flow/top/lane_placeholder.py \
