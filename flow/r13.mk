@@ -362,6 +362,7 @@ ifeq ($(GRADE),)
 R13_METAL := $(R13)/metal
 R13_METAL_REVISION := 0xFD
 R13_METAL_CONFIG := $(R13_METAL)/dqc_top_r13_metal.toml
+lc = $(shell echo $(1) | tr A-F a-f)
 
 .PHONY: check-r13-metal-change
 check-r13-metal-change: r13-top
@@ -372,12 +373,17 @@ check-r13-metal-change: r13-top
 	python3 scripts/spare_inventory.py --level top $(R13_METAL)/change.def --lef $(R13_LANE_VIEWS)/dqc_lane.lef \
 	  $(R13_TOP_CONTROL) --distance $(R13_TOP_DISTANCE) --revision $(R13_METAL_REVISION)
 	sed -e 's#^def = .*#def = "$$build/r13/metal/change.def"#' -e 's#^start = .*#start = "$$build/r13/dqc_top/change.def"#' \
-	  -e 's#^keep = .*#keep = ["base_layers", "pins", "pin_order", "outline"]#' signoff/dqc_top_r13.toml > $(R13_METAL_CONFIG)
+	  -e 's#^keep = .*#keep = ["base_layers", "pins", "pin_order", "outline"]#' -e '/^except = /{N;d}' \
+	  signoff/dqc_top_r13.toml > $(R13_METAL_CONFIG)
 	grep -q 'base_layers' $(R13_METAL_CONFIG)
 	$(SIGNOFF) run $(R13_METAL_CONFIG) -D build=$(BUILD) --only frozen --out $(R13_METAL)/frozen -j $(THREADS)
 	@if $(SIGNOFF) run $(R13_METAL_CONFIG) -D build=$(BUILD) --only gatesim --out $(R13_METAL)/gatesim -j $(THREADS) \
 	  > $(R13_METAL)/gatesim.log 2>&1; then \
 	  echo "check-r13-metal-change: the bench passed a netlist whose ID reads revision $(R13_METAL_REVISION)"; exit 1; fi
+	@grep -q "ID reads 445143$(subst 0x,,$(call lc,$(R13_METAL_REVISION)))" $(R13_METAL)/gatesim.log || { \
+	  tail -n 20 $(R13_METAL)/gatesim.log; echo "check-r13-metal-change: the bench failed for another reason"; exit 1; }
+	@! grep -q "fail synth/" $(R13_METAL)/gatesim.log || { \
+	  echo "check-r13-metal-change: the bench failed on the unchanged reference too"; exit 1; }
 	@grep -h "FAIL\|PASS" $(R13_METAL)/gatesim.log
 	@echo "check-r13-metal-change: revision $(R13_METAL_REVISION) set in the metal layers alone, and read back"
 endif
