@@ -31,6 +31,38 @@ dqc_lane_g1200,setup_slack_ns,0.027653
 dqc_lane_g1200,synth_cells,19960
 dqc_lane_g1200,timed_endpoints,17000
 dqc_lane_g1200,wire_length_um,146991
+dqc_lane_g1200_r13,bench_multipliers,2
+dqc_lane_g1200_r13,bench_row_cycles,440
+dqc_lane_g1200_r13,bench_workload_from_ns,779.3
+dqc_lane_g1200_r13,bench_workload_to_ns,5731.5
+dqc_lane_g1200_r13,cell_area_um2,3594.66
+dqc_lane_g1200_r13,core_area_um2,14851
+dqc_lane_g1200_r13,die_area_um2,15395.2
+dqc_lane_g1200_r13,excepted_endpoints,0
+dqc_lane_g1200_r13,exceptions,2
+dqc_lane_g1200_r13,hold_slack_ns,0.008419
+dqc_lane_g1200_r13,period_ns,0.833
+dqc_lane_g1200_r13,power_mw,44.7676
+dqc_lane_g1200_r13,setup_slack_ns,0.027653
+dqc_lane_g1200_r13,synth_cells,19960
+dqc_lane_g1200_r13,timed_endpoints,17000
+dqc_lane_g1200_r13,wire_length_um,147083
+dqc_lane_r13,bench_multipliers,2
+dqc_lane_r13,bench_row_cycles,440
+dqc_lane_r13,bench_workload_from_ns,729.3
+dqc_lane_r13,bench_workload_to_ns,6299
+dqc_lane_r13,cell_area_um2,3593.98
+dqc_lane_r13,core_area_um2,14851
+dqc_lane_r13,die_area_um2,15395.2
+dqc_lane_r13,excepted_endpoints,0
+dqc_lane_r13,exceptions,2
+dqc_lane_r13,hold_slack_ns,0.011339
+dqc_lane_r13,period_ns,0.937
+dqc_lane_r13,power_mw,39.397
+dqc_lane_r13,setup_slack_ns,0.03085
+dqc_lane_r13,synth_cells,19960
+dqc_lane_r13,timed_endpoints,17000
+dqc_lane_r13,wire_length_um,146965
 dqc_top,bench_multipliers,2
 dqc_top,bench_row_cycles,440
 dqc_top,bench_workload_from_ns,729.3
