@@ -117,3 +117,39 @@ dqc_top_g1200,setup_slack_ns,0.016418
 dqc_top_g1200,synth_cells,16127
 dqc_top_g1200,timed_endpoints,23814
 dqc_top_g1200,wire_length_um,317564
+dqc_top_g1200_r13,bench_multipliers,2
+dqc_top_g1200_r13,bench_row_cycles,440
+dqc_top_g1200_r13,bench_workload_from_ns,779.3
+dqc_top_g1200_r13,bench_workload_to_ns,5731.5
+dqc_top_g1200_r13,cell_area_um2,3656.63
+dqc_top_g1200_r13,core_area_um2,155104
+dqc_top_g1200_r13,die_area_um2,161541
+dqc_top_g1200_r13,excepted_endpoints,446
+dqc_top_g1200_r13,exceptions,16
+dqc_top_g1200_r13,hold_slack_ns,0.007493
+dqc_top_g1200_r13,max_delays_ns,1.533
+dqc_top_g1200_r13,period_ns,0.833
+dqc_top_g1200_r13,power_mw,370.497
+dqc_top_g1200_r13,row_cycles_scaled,880
+dqc_top_g1200_r13,setup_slack_ns,0.016315
+dqc_top_g1200_r13,synth_cells,16046
+dqc_top_g1200_r13,timed_endpoints,23814
+dqc_top_g1200_r13,wire_length_um,318483
+dqc_top_r13,bench_multipliers,2
+dqc_top_r13,bench_row_cycles,440
+dqc_top_r13,bench_workload_from_ns,789.3
+dqc_top_r13,bench_workload_to_ns,6358.9
+dqc_top_r13,cell_area_um2,3646.04
+dqc_top_r13,core_area_um2,155104
+dqc_top_r13,die_area_um2,161541
+dqc_top_r13,excepted_endpoints,446
+dqc_top_r13,exceptions,14
+dqc_top_r13,hold_slack_ns,0.008043
+dqc_top_r13,max_delays_ns,0.937
+dqc_top_r13,period_ns,0.937
+dqc_top_r13,power_mw,325.702
+dqc_top_r13,row_cycles_scaled,880
+dqc_top_r13,setup_slack_ns,0.044515
+dqc_top_r13,synth_cells,16031
+dqc_top_r13,timed_endpoints,23814
+dqc_top_r13,wire_length_um,327018
