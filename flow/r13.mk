@@ -274,6 +274,11 @@ R13_TOP_DISTANCE := 20
 R13_RTL_FILES = $(filter-out %_pkg.sv,$(R13_RTL))
 
 .PHONY: checks-r13-lane checks-r13-top checks-r13-flat checks-r13-boundary check-r13-views
+
+# The checks keep their logs apart from the released levels', since make
+# signoff runs both at once.
+checks-r13-lane checks-r13-top checks-r13-flat checks-r13-boundary check-r13-views: export CHECK_LOGS := $(R13)/checks
+
 checks-r13-lane: r13-lane
 	scripts/clock_slew.sh --def $(R13_LANE)/change.def --spef '$(R13_LANE)/change.%c.spef' $(R13_LANE_FINAL_SDC)
 	python3 scripts/trunk_report.py --level lane $(R13_LANE)/change.def
