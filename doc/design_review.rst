@@ -411,3 +411,164 @@ and run records, before the grade's first layout (rows 31 to 38).
        outline, pins, keep-out and pads.
      - ``check-grade-views`` (scripts/lef_compare.py) and the frozen check
        of ``dqc_top_g1200``
+
+Release 1.3
+-----------
+
+Release 1.3's plan (Crewel-DQC plan, section Release 1.3: ready for a
+metal-only change) was first reviewed against the requirements, the locked
+limits, the sign-off command's notes on spares and engineering changes, and
+release 1.2's figures and flow, and corrected before work began (rows 39 to
+43). A second review, by an engineer with no part in release 1.3, then
+worked cases through the plan's section, the interface and the locked
+limits (rows 44 to 54). It came after trial runs of the engineering-change
+stage on the development build, and before any layout of release 1.3 was
+committed or signed off; the stage and the plan were changed for the
+findings marked fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - Spare flops break the lane's chains, or can never join one: the scan
+       stitch takes every cell with a scan input, so a spare scan flop with
+       a tied clock sits in a chain that cannot shift, and a plain or
+       asynchronous-reset spare has no scan input at all.
+     - serious
+     - Spare flops are ``SDFHx1``, the scan swap's own type, added after
+       the chains by the engineering-change stage, scan enable and scan
+       input tied low; no asynchronous-reset spare in the lane.
+     - scan shift of every level (``checks-r13-*``); the inventory lists
+       each spare flop's type and fails on a lane flop without scan
+   * - 40
+     - The stage check fails on a database with spares: a spare flop with a
+       tied clock is an unclocked register, and its D pin an unconstrained
+       endpoint.
+     - serious
+     - The release 1.3 stage check leaves out unused spares by name, with
+       the reason written (``flow/r13/check_stage.tcl``); a spare in use
+       is checked like any cell.
+     - ``make ci-r13-stage-check``: passes with spares in, fails on a real
+       register without a clock, on a spare in use with its clock tied, and
+       (the released check) on the spares' tied clocks
+   * - 41
+     - Spares placed before the tree spend headroom that later stages need:
+       the 1.2 GHz lane grew 91 um2 between placement and routing, and
+       repair's tie split gives each tied input its own tie cell.
+     - serious
+     - Spares by an engineering-change stage on the released routed
+       databases, so utilization rises by exactly their area; one tie cell
+       per cluster and polarity, on ``dont_touch`` nets, counted in the
+       area.
+     - the utilization check of the inventory on the four routed levels
+   * - 42
+     - Re-placing the 1.2 GHz top gambles its thinnest margins: hold at FF
+       +0.5 ps, VSS drop 1.80% of 1.85%.
+     - serious
+     - Released cells locked, spares in free sites; ``[frozen]`` keeps
+       placement and the clock tree; the stage adds delay cells for a
+       stated hold margin of 6 ps at FF.
+     - sign-off of ``dqc_top_g1200_r13`` (timing, drop, frozen, and the
+       goal on hold slack)
+   * - 43
+     - The spare mix cannot repair what a metal-only change breaks: no
+       delay cell near the port registers, a spine net at the common
+       strength breaks 150 ps, an SLVT spare flop breaks the grade's rule
+       for registers.
+     - serious
+     - Every cluster has a delay cell, the top's an x4 buffer too; spare
+       flops are LVT or RVT.
+     - the spare inventory by type, strength, flavour and place
+   * - 44
+     - The rule for joining a spare flop left SE on its tie and ignored
+       clock domains: a pclk bit near a clk leaf would be a new crossing,
+       join a core chain, and capture in shift; a new sink on a port
+       register's leaf eats the 6-ps hold margin.
+     - serious
+     - The plan's rule: clock to a leaf of the register's own clock, one
+       new sink per leaf with 15 ps of slew in hand, never a port
+       register's leaf; SE to ``scan_en``; SI and QN into a chain of the
+       same clock. Open: the inventory does not yet list each cluster's
+       candidate leaves and chains.
+     - plan text; open for the inventory
+   * - 45
+     - The metal-only path was never exercised: at 0x02 both legs of the
+       read-back multiplexers agree, so equivalence says nothing of the
+       select, and ``base_layers`` had never been run.
+     - serious
+     - A trial change sets revision 0xFD in the metal layers alone on a
+       copy of the 1.067 GHz top; the frozen check holds its base layers,
+       the inventory reads 0xFD, and the locked bench must fail on it.
+     - ``make check-r13-metal-change`` (runs/release-1.3.rst)
+   * - 46
+     - Lane clusters had no delay cell, yet a used spare flop brings a new
+       scan hop, the lane's worst hold class (8.6 ps at an SI pin).
+     - serious
+     - ``HB1xp67`` in every cluster, the lanes' too.
+     - the inventory; fixed
+   * - 47
+     - A spare ``ICGx1`` drives six to eight flops under 75 ps and delays
+       them 15 to 22 ps at FF, so it cannot gate existing flops.
+     - minor
+     - The plan says so: a gated enable on existing flops is a term on
+       their own gate's enable, the spare gate is for spare flops.
+     - plan text
+   * - 48
+     - RVT spare logic in the 1.2 GHz grade is 15 to 18 ps slower per gate
+       than LVT, and a threshold swap is not metal-only.
+     - minor
+     - The 1.2 GHz grade's spare logic is LVT; the plan states that a
+       threshold swap is a base-layer change.
+     - the inventory's flavours; fixed
+   * - 49
+     - A changed compare wider than one bit needs several clusters: the
+       1.2 GHz lane has 10.
+     - minor
+     - The plan states the scope of one cluster. The count follows the
+       lane's 53%, which leaves no room for more.
+     - plan text
+   * - 50
+     - Nothing held the 6-ps hold margin at sign-off, and the delay cell's
+       setup cost was understated.
+     - minor
+     - A goal on the worst hold slack (at least 6 ps) in
+       ``dqc_top_g1200_r13``; the stage takes only pins with 45 ps of setup
+       slack, where the router times the cell at some 33 ps, and sign-off
+       times every path again.
+     - sign-off of ``dqc_top_g1200_r13`` (goals, slack)
+   * - 51
+     - "Signed-off paths stand" is not true: the router moves released
+       nets beside the new ones (131 in the 1.067 GHz lane), and release
+       1.1's ECO raised a trunk net's slew by 5 ps this way.
+     - minor
+     - The plan says so; ``[frozen]`` keeps ``clock_tree`` too, and every
+       path is timed again at sign-off, the clock slew at every tree pin by
+       the own check.
+     - frozen and slack of the four configurations, ``checks-r13-*``
+   * - 52
+     - A used spare cannot be told from an unused one: the stage check left
+       out every spare, and the scan trace only notes off-chain flops.
+     - minor
+     - The stage check leaves out only spares whose inputs sit on the tie
+       nets and whose outputs drive nothing. Open: the scan trace still
+       notes rather than fails on a functional flop off every chain.
+     - ``make ci-r13-stage-check``; open for the scan trace
+   * - 53
+     - A grid cluster landed against the keep-out, where the spine is
+       narrowest.
+     - minor
+     - Grid points move along the row to 2 um clear of blockages and
+       macros.
+     - the pictures in runs/release-1.3.rst; fixed
+   * - 54
+     - The revision bits can be set only in the lowest layers, and ``ID``
+       does not tell the grades apart.
+     - note
+     - Stated in the plan and the integration notes.
+     - plan text

@@ -92,6 +92,40 @@ Either grade drops into a floorplan made for release 1.1:
   the workload, against 39.4 mW at 937 ps, and the top 370.5 mW in all (release 1.1: 325.7 mW),
   both with the memories' stated power counted twice (doc/release.rst).
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to both levels of both grades, and takes
+``ID``'s revision byte from revision cells that a change in the metal
+layers alone can set. Function, registers and timing budgets are release
+1.1's, and ``ID`` still reads 0x44514302. Each grade's release 1.3 is its
+released routed layout with the new cells placed in free sites, so it
+drops into the same slot:
+
+- The abstracts equal the released ones in outline, pins, pin order,
+  keep-out and pads, for the lane and for the top (``make checks-r13-lane``
+  and ``check-r13-views``, and the same targets of the grade, which compare
+  the LEF files). Sign-off's frozen check holds placement, the clock tree,
+  pins, pin order and outline against the released routed layouts.
+- The views have the same file names as in the table below, under
+  ``build/r13/dqc_top/views/`` and ``build/r13/dqc_lane/views/`` for the
+  1.067 GHz grade and ``build/g1200/r13/`` for the 1.2 GHz grade, built by
+  ``make r13-top`` and ``make grade-r13-top``. The chip must take all of
+  them from 1.3, the GDS included. The Liberty views of release 1.3 time a
+  gate's inputs that share a net one at a time, as sign-off does; release
+  1.2's top view had the load inputs' hold at SS up to 14.5 ps too strict
+  (doc/release.rst).
+- Each lane holds as many clusters as fit under 53% utilization (38 in
+  the 1.067 GHz lane, 10 in the 1.2 GHz lane), each top 24 clusters, about
+  1.6% of its cells. The spares draw leakage only: their inputs are tied
+  and their outputs open.
+
+A later metal-only change sets the revision by moving each bit's stub from
+one revision cell to its neighbour, and uses the spares as the Crewel-DQC
+plan describes (section What a metal-only change may touch): every metal
+and via layer may change, and no cell may be added, moved, resized or
+removed. The spare inventory of each routed level lists what is there.
+
 Hand-off views
 --------------
 

@@ -268,7 +268,9 @@ read 0x44514301 in release 1.0.
      - ``ID``
      - RO
      - 0x44514302
-     - identification. [7:0] is the release's revision, 2 for release 1.1
+     - identification. [31:8] is 0x445143, [7:0] the revision, 2 from release
+       1.1 on. From release 1.3 the revision comes from revision cells that a
+       change in the metal layers alone can set
    * - 0x004
      - ``CTRL``
      - RW

@@ -1014,3 +1014,232 @@ unchanged, and its lane and top still rebuild to the digests of release
 1.1's files (kept in the run records). The grade has its own targets and
 build folder. One make run builds release 1.1 and the grade, and signs off
 both levels of each.
+
+Release 1.3: ready for a metal-only change
+-----------------------------------------
+
+Before the base layers of either grade go to the chip, both levels get what
+a later change in the metal layers alone needs: clusters of spare cells,
+and a revision byte in ``ID`` that such a change can set. Function and
+bench stay release 1.1's, and ``ID`` still reads 0x44514302. The four
+configurations are ``dqc_lane_r13`` and ``dqc_top_r13`` (1.067 GHz) and
+``dqc_lane_g1200_r13`` and ``dqc_top_g1200_r13`` (1.2 GHz), each under its
+grade's locked limits.
+
+The spares and the revision cells are added by an engineering-change stage
+on each grade's released routed layout (release 1.0's lane and release
+1.1's top, release 1.2's lane and top). The released cells are locked, the
+new cells go into free sites with the fill giving way, only the new nets are
+routed, and the fill is laid again. Utilization rises by exactly the new
+cells' area, and sign-off's frozen check holds placement, the clock tree,
+pins, pin order and outline to the release. The router does move some
+released nets beside the new ones (128 in the 1.067 GHz lane, 226 at its
+top), so the
+signed-off paths are timed again rather than taken as they were. A
+placement from scratch with spares was not an option: the 1.2 GHz lane grew
+by 91 um2 between placement and routing, and its 30 um2 of headroom would
+have gone before the tree (design review, rows 17 and 18).
+
+Spare mix
+~~~~~~~~~
+
+A metal-only release in this design is most likely to add a register bit
+and its read-back, add a term to a status or interrupt condition, change a
+compare or a count, or gate an enable, and each such change brings its own
+hold and slew repair. Each cluster holds the cells for one such change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - For
+   * - ``SDFHx1`` (LVT in the 1.2 GHz grade, RVT in the 1.067 GHz grade)
+     - 2
+     - a register bit; the scan swap's own type, so a used one can join its chain
+   * - ``ICGx1``, same flavour
+     - 1
+     - a gated enable
+   * - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a term in a condition
+   * - ``INVx1``
+     - 2
+     - polarity
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer, which the kit has only in this form
+   * - ``XOR2x2``
+     - 1
+     - a compare or a count bit
+   * - ``BUFx2``
+     - 1
+     - a long net
+   * - ``HB1xp67``
+     - 1
+     - the hold repair's delay cell, for the new scan hop or data path
+   * - ``BUFx4`` (top only)
+     - 1
+     - a new spine net, which meets 150 ps only with an x4 class driver
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the cluster's inputs
+
+The strengths are those that the design uses most (x1 logic, XOR2 at x2).
+The flops and the clock gate take the grade's register flavour, never SLVT.
+The logic is RVT in the 1.067 GHz grade and LVT in the 1.2 GHz grade, whose
+paths lean on LVT and whose lane has less than half its cells RVT: an RVT
+XOR2 is some 15 ps slower at SS, and a metal-only change cannot swap a
+threshold, since the implant is a base layer. The lane holds no
+asynchronous-reset flop, since no scan flop of the kit has that reset. A
+lane cluster is 15 cells and 1.997 um2, a top cluster 16 cells and
+2.100 um2.
+
+Every flop input (D, SI, SE and the clock) and every clock-gate input sits
+on the cluster's tie-low net, and every logic input on its tie-high net,
+one tie cell per cluster and polarity. Outputs stay open. Spare cells and
+tie nets are ``dont_touch``, so repair neither splits a tie net nor sizes a
+spare, and the flops stay off the clock tree and off the scan chains until
+a change uses them.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+     - Utilization
+   * - 1.067 GHz lane
+     - 37
+     - 555
+     - 73.9 um2
+     - 52.47% to 52.97%
+   * - 1.2 GHz lane
+     - 10
+     - 150
+     - 20.0 um2
+     - 52.84% to 52.97%
+   * - Either top
+     - 24
+     - 384
+     - 50.4 um2
+     - 1.6% of the top's cells
+
+A lane takes as many clusters as fit under 52.98% with the tie cells
+counted, so its 53% stays. A top takes 24, about 1.6% of its cells.
+
+Part of the clusters (60%) goes to the control registers, each in turn to
+the register farthest from every cluster so far, which bounds the distance
+from any control register to its nearest cluster. The rest lie on an even
+grid over the lane's strip between its memories, or along the top's spine.
+Control registers are those of the row sequencer, the row end and the
+result queue in the lane, and of the APB block, the core control, the order
+queue, the load check and the result port at the top. The clusters are
+therefore densest where these sit: around the APB registers in the top's
+north channel and along the spine, and around the sequencer and the result
+queue in the lane, sparsest among the multiplier arrays. Every control
+register must have a cluster within 15 um in the lane and 20 um at the
+top. The inventory of release 1.3 reads at most 5.3 and 13.7 um in the
+1.067 and 1.2 GHz lanes, and 14.2 and 16.8 um at the tops.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+``ID[7:0]`` comes from eight revision cells in a wrapper
+(``u_revision``) beside the APB registers: for each bit a tie-high and a
+tie-low cell side by side in one row, with the bit's net joined to the one
+that gives revision 0x02. A later revision moves a bit's pin connection to
+the neighbour cell, a change of a short stub in the lowest metal layers.
+
+In the RTL the wrapper feeds the APB block, whose read-back takes the low
+byte from it. On the released tops the stage edits the same change in: each
+of the read data registers ``apb_prdata[7:0]`` gets a multiplexer in front
+of its data pin, which takes the revision bit while an access to ``ID`` is
+captured (``apb_psel`` high, not the completing cycle, word address 0) and
+the released cone otherwise. Eight gates decode that access from the
+buffered ports and the ``apb_pready`` register. The released cone, which
+still holds the folded constant, is masked rather than removed, so no
+released cell goes. Synthesis keeps all sixteen cells and their nets, and
+sign-off's equivalence check sees a constant, as before.
+
+Hold at FF on the 1.2 GHz top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 met hold at FF by 0.5 ps, on the path from ``result_ready`` into
+``u_result_port.result_data[90]``. The same netlist laid out with a
+different thread count met it by 6.3 ps, so the layout alone moves this
+path by about 6 ps, and a metal-only change that reroutes its neighbours
+could lose it. Release 1.3 therefore states a hold margin of 6 ps at FF at
+sign-off for the 1.2 GHz top, which its sign-off configuration holds as a
+goal on the worst hold slack.
+
+The router reads this path 2.7 ps kinder than sign-off (3.2 against
+0.5 ps), so the stage aims at 9 ps by the router's own timing. It adds a
+delay cell on the worst hold path of each endpoint below that, in front of
+the input pin with the most setup slack, and only where that pin has 45 ps.
+On these paths the delay cell costs some 33 ps at SS by the router's timing
+(its Liberty tables give 39 to 53 ps at larger loads), and sign-off times
+every path again. The endpoint's own data
+pin rarely serves, because the port registers' long paths end there too:
+``result_data[90]`` has 29.8 ps of setup slack at its data pin and 50.5 ps
+at the multiplexer input that the hold path enters. The 1.067 GHz top
+keeps release 1.1's margin of 5 ps, which its release already meets.
+
+The top's VSS drop (1.80% of 1.85% in release 1.2) is not expected to move:
+the spares do not switch and the delay cells are few.
+
+What a metal-only change may touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every metal and via layer, and nothing else: no cell is added, removed,
+moved or resized, fill included, and no threshold is swapped. Its sign-off
+holds ``base_layers`` in ``[frozen]`` against the release that it changes.
+The spare inventory of each routed level (``make checks-r13-lane`` and
+``checks-r13-top``) lists the spares by type, strength, flavour and place,
+and the nearest control registers, so that a change is planned against
+what is there.
+
+A change that uses a spare flop joins it to its register's own domain:
+
+- its clock pin to a leaf net of that register's clock and gate, one new
+  sink per leaf, on a leaf with 15 ps of slew in hand at SS and never on a
+  leaf that clocks port registers, whose hold has the least room;
+- its SE pin (and a used clock gate's SE) to ``scan_en``, and its SI and
+  QN into a chain of the same clock, since a chain never changes clock;
+- its D to the new logic, with the cluster's delay cell where the new hop
+  misses hold.
+
+A used spare is then checked like any other cell: the stage check leaves
+out only spares whose inputs all sit on the tie nets and whose outputs
+drive nothing.
+
+The clusters set the size of such a change. A cluster serves one register
+bit with its read-back, a one- or two-term change to a condition, or a
+one-bit compare or count stage; a wider compare (eight bits take some
+fifteen gates) needs several clusters, which lie 3 to 15 um apart near the
+control registers. The spare clock gate drives at most six to eight flops
+under the 75-ps clock slew limit and delays them by 15 to 22 ps at FF, so
+a gated enable on existing flops is better made as an added term on their
+own clock gate's enable, and the spare gate kept for spare flops.
+
+The revision cells are set in the lowest layers, so a change confined to
+the upper metals that also sets the revision remakes those masks too.
+``ID`` does not tell the grades apart: both read 0x44514302.
+
+Both releases from one tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.1 and 1.2 still rebuild exactly, and their lane, top and view
+files are compared with their digests (``make check-kept`` and
+``check-kept12``), since release 1.3 starts from them. Release 1.3's own
+patch, which adds the revision wrapper, is applied after release 1.1's
+patch, and in the 1.2 GHz grade after the grade's, to a copy of the
+sources in each grade's build folder. Each layout stage runs with the
+thread count that made its released layout (6 for the lanes and the
+1.2 GHz top, 4 for the 1.067 GHz top and the views of that grade), and the
+release 1.3 stages with 4, whatever ``THREADS`` says, so that a
+development build and a clean build give the same layout.

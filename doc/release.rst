@@ -1,6 +1,129 @@
 Crewel-DQC releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 makes both grades ready for a change in the metal layers alone:
+spare cells in both levels, and a revision byte in ``ID`` that such a change
+can set. Function and bench are release 1.1's, ``ID`` still reads
+0x44514302, and every target of each grade stands as release 1.2 states
+it. Crewel-DQC plan, section Release 1.3, gives the spare mix, the places,
+the hold margin and what a metal-only change may touch.
+
+Build
+~~~~~
+
+Each grade's release 1.3 is its released routed layout with an
+engineering-change stage applied (flow/r13.mk): release 1.0's lane and
+release 1.1's top for the 1.067 GHz grade, release 1.2's lane and top for
+the 1.2 GHz grade. The released cells are locked, the spare clusters and at
+the tops the revision cells go into free sites, only the new nets are
+routed, and the fill is laid again. The revision wrapper is a patch of its
+own, ``eco/release-1.3.patch``, applied after release 1.1's patch (and after
+the grade's) to a copy of the sources in each grade's build folder; release
+1.0's and 1.1's sources stay as they are. Releases 1.1 and 1.2 rebuild
+exactly: ``make check-kept`` and ``check-kept12`` compare their lanes, tops
+and views, 31 files each, with runs/release-1.1.sha256 and
+runs/release-1.2.sha256. Every layout stage now runs with the thread count
+that made its released layout, whatever ``THREADS`` says.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+92a047d, with an empty build folder, rebuilt releases 1.1 and 1.2 with
+their digests equal, and gave SIGNOFF PASS on the four release 1.3
+configurations, with the frozen check against each released layout passing
+(no released cell moved, removed or resized, the clock tree, pins, pin order
+and outline unchanged). Every own check of release 1.3 passed in both
+grades, some after a rerun on the same build where two chains had shared a
+log folder (runs/signoff.rst). ``signoff run
+--release`` then passed on all four from the commits that add the run's
+record (runs/signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - IR drop (limit)
+     - Cells as placed
+   * - ``dqc_lane_r13``
+     - SIGNOFF PASS, 29 checks
+     - +30.8 ps
+     - +11.3 ps
+     - 0.50% (0.8%)
+     - 24,643
+   * - ``dqc_top_r13``
+     - SIGNOFF PASS, 30 checks
+     - +44.5 ps
+     - +8.0 ps
+     - 1.36% VDD, 1.58% VSS (1.7%)
+     - 24,310
+   * - ``dqc_lane_g1200_r13``
+     - SIGNOFF PASS, 29 checks
+     - +27.7 ps
+     - +8.4 ps
+     - 0.51% VDD, 0.57% VSS (0.65%)
+     - 24,755
+   * - ``dqc_top_g1200_r13``
+     - SIGNOFF PASS, 30 checks
+     - +16.3 ps
+     - +7.5 ps (FF)
+     - 1.55% VDD, 1.80% VSS (1.85%)
+     - 24,386
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, in the patch: ``dqc_revision`` (``u_revision``), eight pairs of
+  ``TIEHIx1`` and ``TIELOx1`` kept through synthesis, feeds ``ID[7:0]``.
+- Layout, at each level: spare clusters, 37 and 10 in the lanes (what fits
+  under 53%) and 24 at each top, LVT or RVT as the grade's registers, tied
+  through one tie cell per cluster and polarity, ``dont_touch``, off the
+  clock tree and the chains. At the tops the revision cells sit side by
+  side beside the APB registers, and each of ``apb_prdata[7:0]`` takes the
+  revision bit through a multiplexer while an access to ``ID`` is captured,
+  so the released cone, with its folded constant, is masked, not removed.
+- The 1.2 GHz top: 14 delay cells for a hold margin of 6 ps at FF, on the
+  inputs of the binding hold paths that have setup slack to give.
+- Views: release 1.3's Liberty views time a gate's inputs that share a net
+  one at a time, as sign-off does (runs/release-1.3.rst). The abstracts
+  equal the released ones.
+- Timing before and after, at sign-off: setup at SS moved by at most
+  0.5 ps at any level (+30.9 to +30.8 ps in the 1.067 GHz lane, +45.0 to
+  +44.5 ps at its top, +16.4 to +16.3 ps at the 1.2 GHz top). Hold at FF of
+  the 1.2 GHz top went from +0.5 to +7.5 ps (goal 6 ps), its worst path now
+  ``result_ready`` into ``u_result_port.result_data[28]``; the other levels'
+  hold moved by at most 0.2 ps. The drop and the power did not move
+  (1.80% of 1.85% on VSS at the 1.2 GHz top, 370.5 mW).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Release 1.2's limitations stand for both grades: the SRAMs' typical-only
+  timing views, Liberty views of the functional mode only, the lane view
+  arc about 11 ps pessimistic, the memories' power counted twice in the
+  power and drop figures, and the reset orderings that rest on a late
+  synchronizer edge argued rather than simulated.
+- Release 1.2's top view of the 1.2 GHz grade still fails the read-back
+  (signoff/pending), since release 1.2's views are kept as released; the
+  cause is traced and release 1.3's views pass.
+- Sign-off's frozen check leaves fill out, so no ``except`` names it, and
+  the revision cone replaces no released cell; the spare flops and clock
+  gates are listed under ``except`` of the clock-tree comparison.
+- The inventory does not yet list each cluster's candidate clock leaves and
+  chains by domain, and the scan trace notes rather than fails a
+  functional flop that is on no chain (Crewel-DQC design review, rows 44 and
+  52).
+- The revision bits can be set only in the lowest metal layers, and
+  ``ID`` does not tell the grades apart.
+- A cluster serves a one- or two-term change; a wider compare takes
+  several clusters, and the 1.2 GHz lane has 10.
+
 Release 1.2
 -----------
 

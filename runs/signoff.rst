@@ -1,6 +1,170 @@
 Sign-off of both levels
 =======================
 
+Release 1.3: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
+clean clone of commit 92a047d with its full history and an empty build
+folder, made inside the project's workspace so that the lock is checked, and
+``signoff run --release`` on the four release 1.3 configurations from a
+checkout of RELEASE_COMMITS on the same build. Releases 1.2's, 1.1's and
+1.0's runs follow below.
+
+Clean-checkout run of 92a047d
+-----------------------------
+
+The common steps took 12 minutes: release 1.0's lane and top, release
+1.1's ECO'd top and the 1.2 GHz grade's lane and top were rebuilt and came
+out equal to their releases::
+
+    check-base: 31 files of the lane and the routed top equal release 1.0's
+    check-kept: 31 files of the lane, the ECO'd top and their views equal release 1.1's
+    check-kept12: 31 files of the grade's lane, top and their views equal release 1.2's
+
+The four chains then ran side by side (``build/signoff-chains/``), under a
+load of 13 to 25 on 15 cores. With four tops' sign-off runs at once the
+machine ran short of memory: release 1.1's top run (``signoff-eco``) was
+ended by hand to save the others, and is listed as failed in its chain; a
+second start of it beside the chains was ended by the kernel for memory. It
+was run a third time on the same build once the other tops were done, and
+passed with the figures of its record (below). Every
+sign-off run of release 1.3 passed, with its frozen check against the
+released layout::
+
+    SIGNOFF PASS dqc_lane_r13: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_r13: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS dqc_lane_g1200_r13: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_g1200_r13: 30 passed; not applicable: antenna, rebuilt, faults, record
+      frozen: placement: 0 changes, clock_tree: 0 changes, pins: 0 changes, pin_order: 0 changes, outline: 0 changes
+      goals: hold_slack_ns: 0.007493 (at least 0.006)
+
+Release 1.1's lane and release 1.2's lane and top passed again with the
+figures of their records (runs/signoff.csv unchanged for them)::
+
+    SIGNOFF PASS dqc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_lane_g1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_g1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS dqc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record   (third start, alone)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold
+     - IR VDD, VSS (limit)
+     - Cells added, nets rerouted
+   * - ``dqc_lane_r13``
+     - +30.8 ps (+30.9)
+     - +11.3 ps (+11.1)
+     - 0.50%, 0.50% (0.8%)
+     - 555, 128
+   * - ``dqc_top_r13``
+     - +44.5 ps (+45.0)
+     - +8.0 ps (+8.2)
+     - 1.36%, 1.58% (1.7%)
+     - 408, 226
+   * - ``dqc_lane_g1200_r13``
+     - +27.7 ps (+27.7)
+     - +8.4 ps (+8.4)
+     - 0.51%, 0.57% (0.65%)
+     - 150, 30
+   * - ``dqc_top_g1200_r13``
+     - +16.3 ps (+16.4)
+     - +7.5 ps at FF (+0.5)
+     - 1.55%, 1.80% (1.85%)
+     - 422, 157
+
+The released figures are in parentheses. The cells added count the spares,
+their tie cells, the access decode and multiplexers and, at the 1.2 GHz
+top, 14 delay cells; the eight revision cells whose outputs are open are not
+in the netlists that sign-off compares.
+
+The project's own checks of release 1.3 passed in both grades::
+
+    check-r13-views: PASS: the Liberty view's port slack is within 3 ps above or 10 ps below the routed top's
+    check-r13-views: PASS: outline, pins, keep-out and pads equal   (against release 1.1's top abstract)
+    checks-r13-lane: PASS: outline, pins, keep-out and pads equal   (against release 1.0's lane abstract)
+    checks-r13-lane: utilization 52.97%: cells 3653.0 um2 and macros 4213.4 um2 over a core of 97.52 x 152.28 um (limit 53%)
+    checks-r13-top:  distance to the nearest cluster: maximum 14.2 um, mean 7.0 um (bound 20 um)
+    checks-r13-top:  revision cells: 0x02
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - 1.067 GHz lane
+     - 1.067 GHz top
+     - 1.2 GHz lane
+     - 1.2 GHz top
+   * - Clock slew, worst tree pin (75 ps)
+     - 51.7 ps
+     - 56.8 ps
+     - 51.6 ps
+     - 51.8 ps
+   * - Trunk layers
+     - 100%
+     - 100%
+     - 100%
+     - 100%
+   * - SLVT share, utilization
+     - 0%, 52.97%
+     - 0%
+     - 6.1%, 52.97%
+     - 0.2%
+   * - Scan shift
+     - 4 chains
+     - 35 chains
+     - 4 chains
+     - 35 chains
+   * - Spare inventory (distance bound)
+     - 5.3 um (15)
+     - 14.2 um (20), 0x02
+     - 13.7 um (15)
+     - 16.8 um (20), 0x02
+   * - Four-state reset check, RTL and netlists
+     -
+     - pass
+     -
+     - pass
+   * - Flat insertion and skew at SS
+     -
+     - 474.3, 26.6 ps
+     -
+     - 459.9, 22.6 ps
+   * - Flat setup at SS, hold at SS and FF
+     -
+     - +26.0, +35.4, +12.7 ps
+     -
+     - +21.8, +26.8, +8.6 ps
+   * - Lane boundary, views against flat
+     -
+     - 0.2 ps kinder to 4.5 ps stricter
+     -
+     - 1.2 ps kinder to 4.6 ps stricter
+   * - Views read-back, inputs and outputs
+     -
+     - 0.8 above to 1.1 below; 0.9 above to 6.9 below
+     -
+     - 0.3 above to 0.7 below; 0.5 above to 5.7 below
+
+Two chains ran release 1.2's and release 1.3's own checks of the 1.2 GHz
+grade at the same time in one log folder, and the flat, boundary and views
+checks of both read each other's files: the run ended with
+``checks-grade-boundary``, ``checks-grade-r13-boundary`` and
+``check-grade-views`` failed, and a release 1.2 flat log that named release
+1.3's SPEF. Release 1.3's checks now keep their logs in ``build/r13/checks``
+(commit 403435b), and the overlapping checks were run again on the same
+build from that commit, each grade's in turn: ``checks-grade-r13-top``,
+``-flat``, ``-boundary`` and ``check-grade-r13-views``, release 1.2's
+``checks-grade-top``, ``-flat``, ``-boundary`` and ``check-grade-views``,
+and the lanes' ``checks-r13-lane`` and ``checks-lane``, whose scan shift
+had shared a folder. All passed but release 1.2's views read-back, the
+listed miss, which repeats its figure::
+
+    FAIL: load in hold at SS: view 49.2 ps, routed top 63.7 ps
+
+The figures above are those of the reruns; release 1.2's repeat its own
+run's (flat +21.1, +22.2 and +2.1 ps, insertion 459.8 ps).
+
 Release 1.2: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a
 clean clone of commit f7a1a1b with its full history and an empty build
 folder, made inside the project's workspace so that the lock is checked, and
