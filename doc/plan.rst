@@ -1016,7 +1016,7 @@ build folder. One make run builds release 1.1 and the grade, and signs off
 both levels of each.
 
 Release 1.3: ready for a metal-only change
------------------------------------------
+------------------------------------------
 
 Before the base layers of either grade go to the chip, both levels get what
 a later change in the metal layers alone needs: clusters of spare cells,
