@@ -52,25 +52,25 @@ record (runs/signoff.rst).
      - IR drop (limit)
      - Cells as placed
    * - ``dqc_lane_r13``
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``
      - +30.8 ps
      - +11.3 ps
      - 0.50% (0.8%)
      - 24,643
    * - ``dqc_top_r13``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks; 31 with ``--release``
      - +44.5 ps
      - +8.0 ps
      - 1.36% VDD, 1.58% VSS (1.7%)
      - 24,310
    * - ``dqc_lane_g1200_r13``
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks; 30 with ``--release``
      - +27.7 ps
      - +8.4 ps
      - 0.51% VDD, 0.57% VSS (0.65%)
      - 24,755
    * - ``dqc_top_g1200_r13``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks; 31 with ``--release``
      - +16.3 ps
      - +7.5 ps (FF)
      - 1.55% VDD, 1.80% VSS (1.85%)

@@ -41,3 +41,4 @@ ci-1.2b,bbe9afa,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (p
 r13-stage-dev,74e7f4b,all four levels,engineering-change stage on the development build,+26.0 lane / +43.9 top / +23.1 lane / +16.3 top (router),0,+10.4 / +13.0 / +8.6 / +8.9 (router),0,0,,release-1.3.rst (stage trials; review findings applied after)
 r13-metal-trial,8d57a36,1.067 GHz top,revision 0xFD in the metal layers alone (check-r13-metal-change),,,,0,0,,release-1.3.rst (base layers equal; 8 nets rerouted; bench reads 0x445143fd)
 signoff-clean-1.3,92a047d,both grades,whole sign-off and own checks (make signoff),+30.8 / +44.5 / +27.7 / +16.3,0,+11.3 / +8.0 / +8.4 / +7.5 (FF),0,0,3594 lane / 3657 top (1.2 GHz),signoff.rst (PASS on all four release 1.3 configurations; reruns listed)
+ci-1.3,403435b,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 66 min beside the release runs and reruns)

@@ -5,7 +5,9 @@ Release 1.3: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
 clean clone of commit 92a047d with its full history and an empty build
 folder, made inside the project's workspace so that the lock is checked, and
 ``signoff run --release`` on the four release 1.3 configurations from a
-checkout of RELEASE_COMMITS on the same build. Releases 1.2's, 1.1's and
+checkout of d18bbe1 (the lanes) and 1a35e21 (the tops), which add that
+run's record to 92a047d and the trial target's fix of 8d57a36, on the
+same build. Releases 1.2's, 1.1's and
 1.0's runs follow below.
 
 Clean-checkout run of 92a047d
@@ -164,6 +166,20 @@ listed miss, which repeats its figure::
 
 The figures above are those of the reruns; release 1.2's repeat its own
 run's (flat +21.1, +22.2 and +2.1 ps, insertion 459.8 ps).
+
+``signoff run --release`` on the same build, against the record of the
+clean run (lanes from d18bbe1, tops from 1a35e21)::
+
+    SIGNOFF PASS dqc_lane_r13: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dqc_lane_g1200_r13: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dqc_top_g1200_r13: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dqc_top_r13: 31 passed; not applicable: antenna, rebuilt, faults
+
+CI (``.ci/run`` on a shallow clone of 403435b, empty HOME) passed in 66
+minutes beside the release runs and the reruns, under a load of 10 to 16;
+release 1.3 adds the function checks of both release 1.3 tops and the
+stage check's own case to it. It was not timed alone, and stays over the
+20-minute aim.
 
 Release 1.2: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a
 clean clone of commit f7a1a1b with its full history and an empty build
