@@ -123,6 +123,35 @@ kept12-digests:
 	{ echo "# generated-by: make kept12-digests (flow/g1200.mk), from the build of release 1.2 that its sign-off read"; \
 	  $(kept12_digests); } > $(KEPT12_DIGESTS)
 
+# Release 1.3, kept as it was
+# Release 1.4 starts from release 1.3's routed tops and reads its lanes, so
+# the lanes, tops, views and the tops' reference netlists of both grades
+# must equal those of the build that release 1.3's sign-off read, whose
+# digests runs/release-1.3.sha256 keeps.
+KEPT13_DIGESTS := runs/release-1.3.sha256
+kept13_level = $(addprefix $(1)r13/,dqc_lane/change.def dqc_lane/change.v $(foreach corner,SS TT FF,dqc_lane/change.$(corner).spef) \
+  $(addprefix dqc_lane/views/dqc_lane.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef)) \
+  dqc_top/synth/dqc_top.v dqc_top/change.def dqc_top/change.v $(foreach corner,SS TT FF,dqc_top/change.$(corner).spef) \
+  $(addprefix dqc_top/views/dqc_top.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef)))
+kept13_gds = $(addprefix $(1)r13/,dqc_lane/change.gds dqc_lane/views/dqc_lane.gds dqc_top/dqc_top.gds dqc_top/views/dqc_top.gds)
+KEPT13_FILES := $(call kept13_level,) $(call kept13_level,$(GRADE_NAME)/)
+KEPT13_GDS := $(call kept13_gds,) $(call kept13_gds,$(GRADE_NAME)/)
+kept13_digests = (cd $(BUILD) && sha256sum $(KEPT13_FILES) && python3 $(CURDIR)/scripts/gds_digest.py $(KEPT13_GDS))
+
+.PHONY: check-kept13 kept13-digests
+check-kept13:
+	@test -r $(KEPT13_DIGESTS) || { echo "check-kept13: $(KEPT13_DIGESTS) is missing"; exit 1; }
+	@$(kept13_digests) > $(BUILD)/kept13.sha256
+	@grep -v '^#' $(KEPT13_DIGESTS) | diff - $(BUILD)/kept13.sha256 > $(BUILD)/kept13.diff || { \
+	  echo "check-kept13: these files differ from release 1.3's:"; grep '^>' $(BUILD)/kept13.diff | cut -c3-; exit 1; }
+	@echo "check-kept13: $$(wc -l < $(BUILD)/kept13.sha256) files of both grades' release 1.3 lanes, tops and views equal release 1.3's"
+
+# The digests file itself, written from the build that release 1.3's
+# sign-off read
+kept13-digests:
+	{ echo "# generated-by: make kept13-digests (flow/g1200.mk), from the build of release 1.3 that its sign-off read"; \
+	  $(kept13_digests); } > $(KEPT13_DIGESTS)
+
 # Release 1.3 of the grade
 # Its sources are a copy with release 1.1's patch, the grade's and release
 # 1.3's applied, and the grade's make builds its levels (flow/r13.mk).
