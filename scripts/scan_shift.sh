@@ -50,8 +50,13 @@ block_options=()
 for block in "${blocks[@]}"; do
   block_options+=(--block "$block")
 done
-python3 scripts/scan_trace.py "$work/netlist.json" --top "$top" "${block_options[@]}" \
-  --hex "$work/chains.hex" --report "$work/chains.txt"
+# A clocked scan flop off every chain fails the trace, and the shift is not
+# run, since its chains would pass without it.
+if ! python3 scripts/scan_trace.py "$work/netlist.json" --top "$top" "${block_options[@]}" \
+  --hex "$work/chains.hex" --report "$work/chains.txt"; then
+  echo "FAIL: scan trace of $top"
+  exit 1
+fi
 chains=$(wc -l <"$work/chains.hex")
 
 # Cell models

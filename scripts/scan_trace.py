@@ -8,8 +8,11 @@ import sys
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
+PLAIN_FLOP = re.compile(r"^(ASYNC_)?DFF[HL]\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
+TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 
@@ -27,7 +30,9 @@ class Module:
         self.ports = body["ports"]
         self.cells = body["cells"]
         self.loads = defaultdict(list)
+        self.drivers = {}
         self.scan_flops = set()
+        self.plain_flops = set()
         for cell_name, cell in self.cells.items():
             directions = cell.get("port_directions")
             if directions is None and cell["type"] in modules:
@@ -38,16 +43,24 @@ class Module:
                 else:
                     direction = "output" if port in OUTPUT_PINS else "input"
                 if direction != "input":
+                    for bit in bits:
+                        self.drivers[bit] = (cell_name, port)
                     continue
                 for index, bit in enumerate(bits):
                     self.loads[bit].append((cell_name, port, index))
             if SCAN_FLOP.match(cell["type"]):
                 self.scan_flops.add(cell_name)
+            elif PLAIN_FLOP.match(cell["type"]):
+                self.plain_flops.add(cell_name)
         self.outputs = {}
+        self.inputs = {}
         for port, info in self.ports.items():
             if info["direction"] == "output":
                 for index, bit in enumerate(info["bits"]):
                     self.outputs.setdefault(bit, []).append((port, index))
+            else:
+                for bit in info["bits"]:
+                    self.inputs[bit] = port
 
     def port_bits(self, name):
         if name not in self.ports:
@@ -71,6 +84,33 @@ class Module:
             elif port == "A" and (BUFFER.match(kind) or INVERTER.match(kind)):
                 found += self.ends(cell["connections"]["Y"][0], inverted ^ bool(INVERTER.match(kind)), seen)
         return found
+
+    def clock_source(self, flop):
+        """(tied off, where from) of a flop's clock, through buffers, inverters and clock gates."""
+        bits = self.cells[flop]["connections"].get("CLK", [])
+        bit = bits[0] if len(bits) == 1 else "x"
+        seen = set()
+        while True:
+            if bit in ("0", "1"):
+                return True, f"tied to constant {bit}"
+            if isinstance(bit, str) or (bit not in self.inputs and bit not in self.drivers):
+                return False, "clock pin open"
+            if bit in seen:
+                return False, "clock in a loop"
+            seen.add(bit)
+            if bit in self.inputs:
+                return False, f"clock from port {self.inputs[bit]}"
+            name, port = self.drivers[bit]
+            cell = self.cells[name]
+            kind = cell["type"]
+            if TIE.match(kind):
+                return True, f"tied to {name}"
+            if port == "Y" and (BUFFER.match(kind) or INVERTER.match(kind)):
+                bit = cell["connections"]["A"][0]
+            elif port == "GCLK" and CLOCK_GATE.match(kind):
+                bit = cell["connections"]["CLK"][0]
+            else:
+                return False, f"clock from {name}"
 
 
 def trace(module):
@@ -114,6 +154,7 @@ def main():
     parser.add_argument("--hex", required=True, help="chain file for the testbench: parity and length a line")
     parser.add_argument("--report", required=True, help="chain order, one chain a paragraph")
     args = parser.parse_args()
+    failures = []
 
     try:
         with open(args.netlist_json) as handle:
@@ -127,10 +168,32 @@ def main():
             for chain, (out_index, flops, parity) in sorted(chains.items()):
                 print(f"{name} chain {chain}: {len(flops)} flops to scan_out[{out_index}], "
                       f"{'inverting' if parity else 'not inverting'}")
-            if off_chain:
-                print(f"note: {len(off_chain)} scan flops of {name} are on no chain, first {sorted(off_chain)[0]}")
-    except (OSError, ValueError, KeyError, TraceError) as error:
+
+            # Flops off the chains
+            # A scan flop off every chain passes only with its clock pin tied
+            # off, as an unused spare has it. Flops without a scan input are
+            # listed, since the reset synchronizers are kept off the chains.
+            tied, clocked = [], []
+            for flop in sorted(off_chain):
+                off, source = module.clock_source(flop)
+                (tied if off else clocked).append(f"{flop} ({source})")
+            if tied:
+                print(f"note: {len(tied)} scan flops of {name} are on no chain with their clock pins tied off, "
+                      f"first {tied[0]}")
+            if clocked:
+                failures.append(f"{len(clocked)} scan flops of {name} have a clock and are on no chain: "
+                                + ", ".join(clocked[:5]) + (", ..." if len(clocked) > 5 else ""))
+            plain = sorted(module.plain_flops)
+            if plain:
+                with_clock = sum(not module.clock_source(flop)[0] for flop in plain)
+                print(f"note: {len(plain)} flops of {name} have no scan input ({with_clock} with a clock), "
+                      f"first {plain[0]}")
+    except (OSError, ValueError, KeyError, IndexError, TraceError) as error:
         print(f"FAIL: {error}")
+        return 1
+    if failures:
+        for failure in failures:
+            print(f"FAIL: {failure}")
         return 1
 
     chains = chain_maps[args.top]

@@ -26,6 +26,11 @@ CONTROL = {
 OPEN_REGION = {"lane": "strip", "top": "spine"}
 REGION_RADIUS = 10.0
 REVISION_BITS = 8
+SLEW_IN_HAND = 15.0
+CANDIDATES = 3
+LEAF_COLUMNS = ["net", "clock", "driver", "driver_cell", "kind", "x_um", "y_um", "sinks", "port_registers", "macros",
+                "blocks", "gate", "arrival_SS_ps", "arrival_FF_ps", "slew_SS_ps", "slew_FF_ps", "worst_slew_ps",
+                "limit_ps"]
 
 
 class Spare:
@@ -67,6 +72,102 @@ def is_fill(master):
 
 def nearest(x, y, places):
     return min((math.hypot(x - px, y - py), name) for name, (px, py) in places.items())
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+class Leaf:
+    def __init__(self, row):
+        self.net = plain(row["net"])
+        self.clock = row["clock"]
+        self.kind = row["kind"]
+        self.gate = plain(row["gate"])
+        self.driver = (float(row["x_um"]), float(row["y_um"]))
+        self.sinks = int(row["sinks"])
+        self.port_registers = int(row["port_registers"])
+        self.macros = int(row["macros"])
+        self.blocks = int(row["blocks"])
+        self.arrival = (float(row["arrival_SS_ps"]), float(row["arrival_FF_ps"]))
+        self.slew = float(row["worst_slew_ps"])
+        self.in_hand = float(row["limit_ps"]) - self.slew
+        self.points = [self.driver]
+
+    def status(self, slew_in_hand):
+        """Whether a new sink may join this net (leaf, gated or passed), and why not."""
+        if self.kind not in ("buffer", "inverter") or self.blocks:
+            return "passed", "driven by no leaf buffer"
+        if self.port_registers:
+            return "passed", f"{self.port_registers} port register" + ("s" if self.port_registers > 1 else "")
+        if self.macros:
+            return "passed", "memory clock"
+        if self.in_hand < slew_in_hand:
+            return "passed", f"under {slew_in_hand:g} ps in hand"
+        if self.gate:
+            return "gated", f"gated by {self.gate}"
+        return "leaf", ""
+
+
+def read_leaves(path, design):
+    """Clock nets of the clock leaf table, with the places of their pins in the layout."""
+    nets = {plain(name): net for name, net in design.nets.items()}
+    leaves = []
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != LEAF_COLUMNS:
+            raise ParseError(f"{path}: the header is not that of a clock leaf table")
+        for row in reader:
+            try:
+                if None in row or None in row.values():
+                    raise ValueError("wrong number of fields")
+                leaf = Leaf(row)
+            except ValueError as error:
+                raise ParseError(f"{path} line {reader.line_num}: cannot read it ({error})")
+            if leaf.net not in nets:
+                raise ParseError(f"{path} line {reader.line_num}: the layout has no net {leaf.net}")
+            for component, _ in nets[leaf.net].connections:
+                if component != "PIN":
+                    leaf.points.append(centre(design, design.components[component]))
+            leaves.append(leaf)
+    if not leaves:
+        raise ParseError(f"{path}: no clock net")
+    return leaves
+
+
+def read_chains(path):
+    """{chain: [flops]} of a chain report, in shift order."""
+    chains = {}
+    counts = {}
+    chain = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            head = re.fullmatch(r"chain (\d+): (\d+) flops, parity [01]\n?", line)
+            if head:
+                chain = int(head.group(1))
+                chains[chain] = []
+                counts[chain] = int(head.group(2))
+            elif line.startswith("  ") and line.strip() and chain is not None:
+                chains[chain].append(line.strip())
+            elif line.strip():
+                raise ParseError(f"{path} line {number}: cannot read it")
+    for chain, flops in chains.items():
+        if len(flops) != counts[chain]:
+            raise ParseError(f"{path}: chain {chain} lists {len(flops)} flops, not {counts[chain]}")
+    if not chains:
+        raise ParseError(f"{path}: no chain")
+    return chains
+
+
+def nearest_hop(place, flops):
+    """(added wire, distance to the nearest flop, hop) of a chain for a flop at place."""
+    gap = min(manhattan(place, point) for _, point in flops)
+    hops = [(manhattan(a, place) + manhattan(place, b) - manhattan(a, b), f"{first} -> {second}")
+            for (first, a), (second, b) in zip(flops, flops[1:])]
+    if not hops:
+        return gap, gap, f"beside {flops[0][0]}"
+    added, hop = min(hops)
+    return added, gap, hop
 
 
 def read_revision(design, failures):
@@ -118,9 +219,18 @@ def main():
     parser.add_argument("--region-radius", type=float, default=REGION_RADIUS, metavar="UM",
                         help=f"reach of a control module for the cluster regions (default {REGION_RADIUS:g} um)")
     parser.add_argument("--csv", metavar="FILE", help="one row a spare cell")
+    parser.add_argument("--leaves", metavar="FILE", help="clock leaf table of the level (scripts/clock_leaves.sh)")
+    parser.add_argument("--chains", metavar="FILE", help="chain report of the level's netlist (scripts/scan_trace.py)")
+    parser.add_argument("--candidates", type=int, default=CANDIDATES, metavar="N",
+                        help=f"leaves and chains listed for each cluster and clock (default {CANDIDATES})")
+    parser.add_argument("--slew-in-hand", type=float, default=SLEW_IN_HAND, metavar="PS",
+                        help=f"least slew in hand on a leaf that takes a new sink (default {SLEW_IN_HAND:g} ps)")
     args = parser.parse_args()
     control = args.control or CONTROL[args.level]
     failures = []
+    if args.chains and not args.leaves:
+        print("FAIL: --chains needs --leaves, which gives the chains their clocks")
+        return 1
 
     # Layout
     try:
@@ -156,6 +266,8 @@ def main():
                 registers[name] = centre(design, component)
         x1, y1, x2, y2 = design.core()
         revision = read_revision(design, failures)
+        leaves = read_leaves(args.leaves, design) if args.leaves else None
+        chains = read_chains(args.chains) if args.chains else {}
     except (OSError, ParseError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL: {error}")
         return 1
@@ -273,6 +385,104 @@ def main():
             print(f"  {bit:3d}  {side:6}  {master:22} {net:26} {loads}")
         if args.revision is not None and value != args.revision:
             failures.append(f"the revision cells give 0x{value:02x}, not 0x{args.revision:02x}")
+
+    # Clock leaves and chains by cluster
+    # A used spare flop joins a leaf of its register's clock and gate, and a
+    # chain of the same clock. Leaves that clock port registers or a memory,
+    # or that have less slew in hand than the margin, take no new sink and
+    # are passed over.
+    if leaves is not None:
+        clock_of_net = defaultdict(set)
+        for leaf in leaves:
+            clock_of_net[leaf.net].add(leaf.clock)
+        clocks = sorted({leaf.clock for leaf in leaves})
+        print(f"clock leaves: {len(leaves)} clock nets in {args.leaves}")
+        print(f"  {'clock':6} {'nets':>5} {'sinks':>6} {'open':>5} {'gated':>5}  passed over")
+        for clock in clocks:
+            mine = [leaf for leaf in leaves if leaf.clock == clock]
+            states = Counter(leaf.status(args.slew_in_hand)[0] for leaf in mine)
+            reasons = Counter(re.sub(r"^\d+ port registers?$", "with port registers", why)
+                              for state, why in (leaf.status(args.slew_in_hand) for leaf in mine)
+                              if state == "passed")
+            print(f"  {clock:6} {len(mine):5d} {sum(leaf.sinks for leaf in mine):6d} {states['leaf']:5d} "
+                  f"{states['gated']:5d}  "
+                  + (", ".join(f"{count} {reason}" for reason, count in sorted(reasons.items())) or "none"))
+            if not states["leaf"]:
+                failures.append(f"no leaf of {clock} can take a new sink")
+
+        clock_nets = {}
+        for net in design.nets.values():
+            for component, pin in net.connections:
+                if component != "PIN" and pin == "CLK":
+                    clock_nets[plain(component)] = plain(net.name)
+        components = {plain(name): component for name, component in design.components.items()}
+        domains = {}
+        chain_flops = {}
+        for chain, flops in sorted(chains.items()):
+            here = [flop for flop in flops if "/" not in flop]
+            if not here:
+                continue
+            missing = [flop for flop in here if flop not in components]
+            if missing:
+                failures.append(f"chain {chain}: the layout has no {missing[0]} ({len(missing)} flops in all)")
+                continue
+            unclocked = [flop for flop in here if clock_nets.get(flop) not in clock_of_net]
+            if unclocked:
+                failures.append(f"chain {chain}: {unclocked[0]} has its clock on {clock_nets.get(unclocked[0])}, "
+                                f"which is no clock net of the leaf table")
+                continue
+            found = set().union(*(clock_of_net[clock_nets[flop]] for flop in here))
+            if len(found) > 1:
+                failures.append(f"chain {chain} holds flops of {' and '.join(sorted(found))}")
+                continue
+            domains[chain] = found.pop()
+            chain_flops[chain] = [(flop, centre(design, components[flop])) for flop in here]
+        if args.chains:
+            print(f"scan chains: {len(chains)} in {args.chains}, {len(chain_flops)} with flops in the layout ("
+                  + "; ".join(f"{clock} {' '.join(str(chain) for chain in sorted(domains) if domains[chain] == clock)}"
+                              for clock in clocks if clock in domains.values()) + ")")
+
+        used = [spare for spare in spares if spare.type == "flip-flop" and clock_nets.get(spare.name) in clock_of_net]
+        print(f"spare flops in use: {len(used) or 'none'}")
+        for spare in used:
+            net = clock_nets[spare.name]
+            chain = [number for number, flops in chain_flops.items() if spare.name in dict(flops)]
+            for leaf in (leaf for leaf in leaves if leaf.net == net):
+                state, why = leaf.status(args.slew_in_hand)
+                print(f"  {spare.name} on {leaf.net} ({leaf.clock}, {leaf.sinks} sinks, "
+                      f"{leaf.in_hand:.1f} ps in hand), " + (f"chain {chain[0]}" if chain else "on no chain"))
+                if state == "passed":
+                    print(f"NOTE: {spare.name} is on a leaf that takes no new sink: {why}")
+
+        print(f"candidates by cluster: for each clock the {args.candidates} nearest ungated leaves that can take "
+              f"a new sink, nearer leaves that are gated or passed over, and the {args.candidates} nearest chains "
+              f"with the hop that the cluster adds least wire to (Manhattan distances, to the nearest pin of a leaf; "
+              f"arrival of the triggering edge at SS and FF; worst slew of both)")
+        print(f"    {'clock':5} {'':6} {'net or chain':34} {'um':>6} {'sinks':>5}  {'SS ps':>6} {'FF ps':>6}  "
+              f"{'slew':>5} {'in hand':>7}")
+        for number, place in sorted(places.items()):
+            print(f"  cluster {number:02d} at ({place[0]:.2f}, {place[1]:.2f}) um, {regions[number]}")
+            for clock in clocks:
+                ranked = sorted(((min(manhattan(place, point) for point in leaf.points), leaf.net, leaf,
+                                  *leaf.status(args.slew_in_hand)) for leaf in leaves if leaf.clock == clock),
+                                key=lambda item: item[:2])
+                taken = [item for item in ranked if item[3] == "leaf"][:args.candidates]
+                reach = taken[-1][0] if taken else math.inf
+                nearer = [item for item in ranked if item[3] != "leaf" and item[0] < reach]
+                for gap, _, leaf, state, why in sorted(taken + nearer[:args.candidates], key=lambda item: item[:2]):
+                    print(f"    {clock:5} {state:6} {leaf.net:34} {gap:6.1f} {leaf.sinks:5d}  "
+                          f"{leaf.arrival[0]:6.1f} {leaf.arrival[1]:6.1f}  {leaf.slew:5.1f} {leaf.in_hand:7.1f}"
+                          + (f"  {why}" if why else ""))
+                if len(nearer) > args.candidates:
+                    print(f"    {clock:5} {'':6} and {len(nearer) - args.candidates} more nearer leaves "
+                          f"gated or passed over")
+                if not taken:
+                    print(f"    {clock:5} {'':6} no leaf can take a new sink")
+                ranked_chains = sorted((*nearest_hop(place, flops), chain)
+                                       for chain, flops in chain_flops.items() if domains[chain] == clock)
+                for added, gap, hop, chain in sorted(ranked_chains, key=lambda item: (item[1], item[3]))[
+                        :args.candidates]:
+                    print(f"    {clock:5} {'chain':6} {chain:<34d} {gap:6.1f}  hop {hop} adds {added:.1f} um")
 
     # Cell rows
     if args.csv:

@@ -1,6 +1,7 @@
 """The project's own check scripts, each run on an input that must fail it."""
 
 import os
+import re
 import subprocess
 from pathlib import Path
 
@@ -21,6 +22,40 @@ def test_clock_slew_fails_on_a_heavy_leaf_net(tmp_path):
                        "--sdc", f"func={layout / 'tiny.sdc'}", "--corners", "FF")
     assert code == 1
     assert "FAIL: 5 clock pins over 75.0 ps at FF in func" in output
+
+
+def clock_leaves(tmp_path, sdc=None, spef=None):
+    layout = CASES / "layout"
+    return run(tmp_path, "scripts/clock_leaves.sh", "--def", layout / "tiny.def",
+               "--spef", spef or layout / "tiny.spef", "--sdc", sdc or layout / "tiny.sdc",
+               "--csv", tmp_path / "tiny.leaves.csv")
+
+
+def test_clock_leaves_lists_the_leaf_at_both_corners(tmp_path):
+    code, output = clock_leaves(tmp_path)
+    assert code == 0, output
+    assert "wrote 1 clock nets at SS and FF" in output
+    rows = (tmp_path / "tiny.leaves.csv").read_text().splitlines()
+    assert rows[1] == ("clk_leaf,clk,u_leaf/Y,BUFx4_ASAP7_75t_SL,buffer,5.049,1.755,4,1,0,0,,"
+                       "135.3,67.8,167.9,84.9,167.9,75.0")
+
+
+def test_clock_leaves_fails_without_a_clock_slew_limit(tmp_path):
+    sdc = tmp_path / "tiny.sdc"
+    text = (CASES / "layout" / "tiny.sdc").read_text()
+    assert "source constraints/grade.tcl" in text
+    sdc.write_text(text.replace("source constraints/grade.tcl", "set_max_transition 150 [current_design]"))
+    code, output = clock_leaves(tmp_path, sdc=sdc)
+    assert code == 1
+    assert "FAIL: the constraints give clk no clock-path slew limit" in output
+    assert "FAIL: clock leaves at SS" in output
+
+
+def test_clock_leaves_fails_without_its_parasitics(tmp_path):
+    code, output = clock_leaves(tmp_path, spef=tmp_path / "missing.spef")
+    assert code == 1
+    assert f"cannot read {tmp_path / 'missing.spef'}" in output
+    assert "FAIL: clock leaves at SS" in output
 
 
 def test_clock_tree_flat_fails_on_a_slow_lane_clock(tmp_path):
@@ -143,6 +178,34 @@ def test_scan_shift_passes_lanes_below_a_top(tmp_path):
     code, output = run(tmp_path, "scripts/scan_shift.sh", "--top", "dqc_top", "--netlist", scan / "top_ok.v",
                        "--block", f"dqc_lane={scan / 'lane_ok.v'}")
     assert code == 0, output
+    assert "note: 1 scan flops of dqc_top are on no chain with their clock pins tied off, " \
+           "first spare_00_sdf0 (tied to spare_00_tie_low)" in output
+    assert "PASS: 5 chains of dqc_top shift" in output
+
+
+def test_scan_shift_fails_on_a_used_spare_off_the_chains(tmp_path):
+    scan = CASES / "scan"
+    code, output = run(tmp_path, "scripts/scan_shift.sh", "--top", "dqc_top", "--netlist",
+                       scan / "top_spare_off_chain.v", "--block", f"dqc_lane={scan / 'lane_ok.v'}")
+    assert code == 1
+    assert "FAIL: 1 scan flops of dqc_top have a clock and are on no chain: spare_00_sdf0 (clock from port pclk)" \
+        in output
+    assert "FAIL: scan trace of dqc_top" in output
+
+
+def test_scan_shift_passes_a_used_spare_in_its_chain(tmp_path):
+    scan = CASES / "scan"
+    netlist = tmp_path / "top_spare_in_chain.v"
+    text = (scan / "top_spare_off_chain.v").read_text()
+    for old, new in ((".SI(spare_00_low)", ".SI(q1)"), ("assign scan_out[4] = q1;", "assign scan_out[4] = spare_q;")):
+        assert old in text
+        text = text.replace(old, new)
+    netlist.write_text(text)
+    code, output = run(tmp_path, "scripts/scan_shift.sh", "--top", "dqc_top", "--netlist", netlist,
+                       "--block", f"dqc_lane={scan / 'lane_ok.v'}")
+    assert code == 0, output
+    assert "dqc_top chain 4: 3 flops to scan_out[4], inverting" in output
+    assert "on no chain" not in output
     assert "PASS: 5 chains of dqc_top shift" in output
 
 
@@ -271,7 +334,7 @@ def test_spare_inventory_passes_two_clusters(tmp_path):
     assert "spares: 17 cells in 2 clusters" in output
     assert "control registers: 10 match" in output
     assert "distance to the nearest cluster: maximum 4.6 um, mean 1.8 um" in output
-    assert "utilization 15.60%" in output
+    assert "utilization 16.04%" in output
     assert "revision cells: 0x02" in output
     rows = (tmp_path / "spares.csv").read_text().splitlines()
     assert len(rows) == 18
@@ -288,7 +351,7 @@ def test_spare_inventory_fails_on_a_register_too_far(tmp_path):
 def test_spare_inventory_fails_over_the_utilization_limit(tmp_path):
     code, output = spare_inventory(tmp_path, "--level", "top", "--max-utilization", "15")
     assert code == 1
-    assert "FAIL: utilization 15.60% is over 15%" in output
+    assert "FAIL: utilization 16.04% is over 15%" in output
 
 
 def test_spare_inventory_fails_on_an_slvt_flop(tmp_path):
@@ -339,5 +402,230 @@ def test_spare_inventory_fails_on_an_unreadable_component(tmp_path):
 
 def test_spare_inventory_fails_without_its_layout(tmp_path):
     code, output = run(tmp_path, "scripts/spare_inventory.py", "--level", "lane", tmp_path / "missing.def")
+    assert code == 1
+    assert "FAIL: [Errno 2] No such file or directory" in output
+
+
+def tiny_masks(path, cell_x=0, gate=(81, 0, 135, 1080), wire_x=0, split_wire=False, vias=((300, 500),),
+               label=(400, 509), top="TOP", extra_layer=None, libname="LIB"):
+    """A top with one standard cell, one via cell and an M2 wire, on the kit's layer numbers (1 nm units)."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    inverter = layout.create_cell("INVx1")
+    for layer, box in (((1, 0), (0, 540, 216, 1080)), ((7, 0), gate), ((18, 0), (90, 500, 126, 536)),
+                       ((19, 0), (90, 100, 126, 980)), ((100, 0), (0, 0, 216, 1080))):
+        inverter.shapes(layout.layer(*layer)).insert(db.Box(*box))
+    via = layout.create_cell("VIA12")
+    for layer in ((19, 0), (21, 0), (20, 0)):
+        via.shapes(layout.layer(*layer)).insert(db.Box(-18, -18, 18, 18))
+    cell = layout.create_cell(top)
+    cell.insert(db.CellInstArray(inverter.cell_index(), db.Trans(cell_x, 0)))
+    for x, y in vias:
+        cell.insert(db.CellInstArray(via.cell_index(), db.Trans(x, y)))
+    metal2 = layout.layer(20, 0)
+    if split_wire:
+        cell.shapes(metal2).insert(db.Box(wire_x, 491, wire_x + 500, 527))
+        cell.shapes(metal2).insert(db.Polygon(db.Box(wire_x + 500, 491, wire_x + 1000, 527)))
+    else:
+        cell.shapes(metal2).insert(db.Path([db.Point(wire_x, 509), db.Point(wire_x + 1000, 509)], 36))
+    cell.shapes(layout.layer(20, 2)).insert(db.Text("A", db.Trans(*label)))
+    if extra_layer:
+        cell.shapes(layout.layer(*extra_layer)).insert(db.Box(0, 0, 100, 100))
+    options = db.SaveLayoutOptions()
+    options.gds2_libname = libname
+    options.gds2_write_timestamps = libname == "LIB"
+    layout.write(str(path), options)
+    return path
+
+
+def mask_compare(tmp_path, old, new, *options):
+    tech = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "KLayout" / "asap7.lyt"
+    return run(tmp_path, "scripts/mask_compare.py", old, new, "--tech", tech, *options)
+
+
+def test_mask_compare_lists_the_metal_masks_of_a_rerouted_wire(tmp_path):
+    old = tiny_masks(tmp_path / "old.gds")
+    new = tiny_masks(tmp_path / "new.gds", wire_x=54, vias=((300, 500), (1000, 500)))
+    code, output = mask_compare(tmp_path, old, new)
+    assert code == 0, output
+    assert "cell TOP: shapes differ on M2 drawing; 0 instances gone and 1 new (VIA12 1)" in output
+    assert "M2 drawing         20/0     metal   changed" in output
+    assert "M2 label           20/2     metal   equal" in output
+    assert "masks to remake (3): M1 V1 M2" in output
+    assert "first metal M1: changed" in output
+    assert "base layers: equal" in output
+    assert "PASS: no base layer changed" in output
+
+
+def test_mask_compare_passes_the_same_shapes_written_apart(tmp_path):
+    old = tiny_masks(tmp_path / "old.gds")
+    new = tiny_masks(tmp_path / "new.gds", split_wire=True, libname="OTHER")
+    code, output = mask_compare(tmp_path, old, new)
+    assert code == 0, output
+    assert "masks to remake (0): none" in output
+    assert not re.search(r"\d/\d+ +\w+ +changed", output)
+
+
+def test_mask_compare_takes_a_moved_label_for_no_mask(tmp_path):
+    old = tiny_masks(tmp_path / "old.gds")
+    new = tiny_masks(tmp_path / "new.gds", label=(600, 509))
+    code, output = mask_compare(tmp_path, old, new)
+    assert code == 0, output
+    assert "M2 label           20/2     metal   changed, no mask" in output
+    assert "masks to remake (0): none" in output
+
+
+def test_mask_compare_fails_on_a_cell_moved_by_one_site(tmp_path):
+    old = tiny_masks(tmp_path / "old.gds")
+    new = tiny_masks(tmp_path / "new.gds", cell_x=54)
+    code, output = mask_compare(tmp_path, old, new)
+    assert code == 1
+    assert "cell TOP: 1 instance gone and 1 new (INVx1 2)" in output
+    assert "masks to remake (4): well Gate V0 M1" in output
+    assert "base layers: changed (well Gate V0)" in output
+    assert "markers changed, no mask: BOUNDARY" in output
+    assert "FAIL: base layers changed, so this is no metal-only change" in output
+
+
+def test_mask_compare_fails_on_a_changed_gate_inside_a_cell(tmp_path):
+    old = tiny_masks(tmp_path / "old.gds")
+    new = tiny_masks(tmp_path / "new.gds", gate=(81, 0, 137, 1080))
+    code, output = mask_compare(tmp_path, old, new)
+    assert code == 1
+    assert "cell INVx1: shapes differ on Gate drawing" in output
+    assert "masks to remake (1): Gate" in output
+    assert "FAIL: base layers changed" in output
+
+
+def test_mask_compare_fails_on_a_layer_it_cannot_classify(tmp_path):
+    old = tiny_masks(tmp_path / "old.gds", extra_layer=(31, 0))
+    code, output = mask_compare(tmp_path, old, old)
+    assert code == 1
+    assert "FAIL: layers the kit's map does not classify: 31/0" in output
+    code, output = mask_compare(tmp_path, old, old, "--marker", "31/0=PLACEMENT_BLK")
+    assert code == 0, output
+    assert "PLACEMENT_BLK      31/0     marker  equal" in output
+
+
+def test_mask_compare_classifies_every_layer_of_the_kit(tmp_path):
+    import klayout.db as db
+    tech = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "KLayout"
+    sources = re.findall(r"<source>(\d+)/(\d+)@1</source>", (tech / "asap7.lyp").read_text())
+    assert len(sources) > 100
+    layout = db.Layout()
+    cell = layout.create_cell("TOP")
+    for layer, datatype in sources:
+        cell.shapes(layout.layer(int(layer), int(datatype))).insert(db.Box(0, 0, 10, 10))
+    path = tmp_path / "kit.gds"
+    layout.write(str(path))
+    code, output = mask_compare(tmp_path, path, path)
+    assert code == 0, output
+
+
+def test_mask_compare_fails_on_other_top_cells(tmp_path):
+    old = tiny_masks(tmp_path / "old.gds")
+    new = tiny_masks(tmp_path / "new.gds", top="TOP2")
+    code, output = mask_compare(tmp_path, old, new)
+    assert code == 1
+    assert "FAIL: top cells differ: TOP against TOP2" in output
+
+
+def test_mask_compare_fails_on_a_truncated_file(tmp_path):
+    old = tiny_masks(tmp_path / "old.gds")
+    cut = tmp_path / "cut.gds"
+    cut.write_bytes(old.read_bytes()[:-40])
+    code, output = mask_compare(tmp_path, old, cut)
+    assert code == 1
+    assert f"FAIL: cannot read {cut}" in output
+
+
+def edited(tmp_path, name, change):
+    path = CASES / name
+    if change is None:
+        return path
+    text = path.read_text()
+    assert change[0] in text
+    path = tmp_path / name
+    path.write_text(text.replace(*change))
+    return path
+
+
+def spare_candidates(tmp_path, leaves=None, chains=None):
+    return spare_inventory(tmp_path, "--level", "top", "--leaves", edited(tmp_path, "spare_leaves.csv", leaves),
+                           "--chains", edited(tmp_path, "spare_chains.txt", chains))
+
+
+def test_spare_inventory_lists_leaves_and_chains_by_cluster(tmp_path):
+    code, output = spare_candidates(tmp_path)
+    assert code == 0, output
+    assert "  pclk       2      8     1     0  1 with port registers" in output
+    assert "scan chains: 3 in " in output and "2 with flops in the layout (clk 1; pclk 2)" in output
+    lines = output.splitlines()
+    cluster = lines.index("  cluster 00 at (3.11, 1.32) um, u_apb")
+    assert lines[cluster + 1:cluster + 6] == [
+        "    clk   leaf   clk_leaf_0                            1.2     2   412.6  236.3   38.2    36.8",
+        "    clk   chain  1                                     6.9  hop u_queue.entry[3] -> u_other.count "
+        "adds 13.8 um",
+        "    pclk  passed pclk_leaf_0                           0.9     4   151.2   86.9   29.4    45.6  "
+        "4 port registers",
+        "    pclk  leaf   pclk_leaf_1                          10.8     4   152.0   87.3   31.0    44.0",
+        "    pclk  chain  2                                     0.9  hop u_apb.apb_prdata[0] -> u_apb.apb_prdata[1] "
+        "adds 0.9 um",
+    ]
+
+
+def test_spare_inventory_lists_a_used_spare_flop(tmp_path):
+    layout = tmp_path / "spare_used.def"
+    text = (CASES / "spare_top.def").read_text()
+    joined = "( u_apb.apb_prdata\\[7\\] CLK ) ( spare_01_sdf0 CLK ) + USE CLOCK"
+    for old, new in ((" ( spare_01_sdf0 CLK ) + USE SIGNAL", " + USE SIGNAL"),
+                     ("( u_apb.apb_prdata\\[7\\] CLK ) + USE CLOCK", joined)):
+        assert old in text
+        text = text.replace(old, new)
+    layout.write_text(text)
+    leaves = edited(tmp_path, "spare_leaves.csv", ("14.229,2.835,4,", "14.229,2.835,5,"))
+    chains = edited(tmp_path, "spare_chains.txt", ("chain 2: 8 flops, parity 0\n",
+                                                   "chain 2: 9 flops, parity 0\n  spare_01_sdf0\n"))
+    code, output = run(tmp_path, "scripts/spare_inventory.py", layout, "--lef", CASES / "spare_block.lef",
+                       "--level", "top", "--leaves", leaves, "--chains", chains)
+    assert code == 0, output
+    assert "spare flops in use: 1" in output
+    assert "  spare_01_sdf0 on pclk_leaf_1 (pclk, 5 sinks, 44.0 ps in hand), chain 2" in output
+
+
+def test_spare_inventory_fails_without_a_leaf_in_hand(tmp_path):
+    code, output = spare_candidates(tmp_path, leaves=("31.0,17.6,31.0,75.0", "62.0,17.6,62.0,75.0"))
+    assert code == 1
+    assert "  pclk       2      8     0     0  1 under 15 ps in hand, 1 with port registers" in output
+    assert "FAIL: no leaf of pclk can take a new sink" in output
+
+
+def test_spare_inventory_fails_on_the_leaves_of_another_layout(tmp_path):
+    code, output = spare_candidates(tmp_path, leaves=("pclk_leaf_1,", "pclk_leaf_9,"))
+    assert code == 1
+    assert "spare_leaves.csv line 4: the layout has no net pclk_leaf_9" in output
+
+
+def test_spare_inventory_fails_on_an_unreadable_leaf(tmp_path):
+    code, output = spare_candidates(tmp_path, leaves=(",152.0,", ",152.O,"))
+    assert code == 1
+    assert "spare_leaves.csv line 4: cannot read it (could not convert string to float: '152.O')" in output
+
+
+def test_spare_inventory_fails_on_a_chain_over_two_clocks(tmp_path):
+    code, output = spare_candidates(tmp_path, chains=("  u_apb.apb_prdata[4]\n", "  u_other.count\n"))
+    assert code == 1
+    assert "FAIL: chain 2 holds flops of clk and pclk" in output
+
+
+def test_spare_inventory_fails_on_an_unreadable_chain(tmp_path):
+    code, output = spare_candidates(tmp_path, chains=("chain 1: 2 flops", "chain 1: two flops"))
+    assert code == 1
+    assert "spare_chains.txt line 5: cannot read it" in output
+
+
+def test_spare_inventory_fails_without_its_leaf_table(tmp_path):
+    code, output = spare_inventory(tmp_path, "--level", "top", "--leaves", tmp_path / "missing.csv")
     assert code == 1
     assert "FAIL: [Errno 2] No such file or directory" in output

@@ -1,6 +1,6 @@
 # A hand-written level with two spare clusters for spare_inventory.py: ten control
 # registers within 4.7 um of a cluster, one other register far off, a stand-in
-# block, and revision cells that give 0x02
+# block, revision cells that give 0x02, and a clk leaf and two pclk leaves
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -15,7 +15,7 @@ ROW ROW_4 asap7sc7p5t 1080 2160 N DO 600 BY 1 STEP 54 0 ;
 ROW ROW_5 asap7sc7p5t 1080 2430 FS DO 600 BY 1 STEP 54 0 ;
 ROW ROW_6 asap7sc7p5t 1080 2700 N DO 600 BY 1 STEP 54 0 ;
 ROW ROW_7 asap7sc7p5t 1080 2970 FS DO 600 BY 1 STEP 54 0 ;
-COMPONENTS 52 ;
+COMPONENTS 55 ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 1080 1080 ) N ;
     - TAP_1 TAPCELL_ASAP7_75t_R + FIXED ( 1080 1350 ) FS ;
     - TAP_2 TAPCELL_ASAP7_75t_R + FIXED ( 1080 1620 ) N ;
@@ -66,10 +66,21 @@ COMPONENTS 52 ;
     - u_revision.g_bit\[7\].u_low TIELOx1_ASAP7_75t_R + PLACED ( 7614 2430 ) FS ;
     - u_block spare_block + FIXED ( 22680 2160 ) N ;
     - u_other.count DFFHQNx1_ASAP7_75t_R + PLACED ( 28080 2700 ) N ;
+    - u_pclk_leaf0 BUFx4_ASAP7_75t_R + PLACED ( 4320 2700 ) N ;
+    - u_pclk_leaf1 BUFx4_ASAP7_75t_R + PLACED ( 14040 2700 ) N ;
+    - u_clk_leaf0 BUFx4_ASAP7_75t_R + PLACED ( 8640 2970 ) FS ;
     - FILLER_0_0 FILLER_ASAP7_75t_R + PLACED ( 5130 1080 ) N ;
     - FILLER_0_1 DECAPx1_ASAP7_75t_R + PLACED ( 5184 1080 ) N ;
 END COMPONENTS
-NETS 12 ;
+PINS 2 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK
+      + LAYER M4 ( -60 -12 ) ( 60 12 )
+      + PLACED ( 60 3105 ) N ;
+    - pclk + NET pclk + DIRECTION INPUT + USE CLOCK
+      + LAYER M4 ( -60 -12 ) ( 60 12 )
+      + PLACED ( 60 2835 ) N ;
+END PINS
+NETS 17 ;
     - spare_00_low ( spare_00_tie_low L ) ( spare_00_sdf0 D ) ( spare_00_sdf0 SE ) ( spare_00_sdf0 SI )
       ( spare_00_sdf0 CLK ) ( spare_00_icg ENA ) ( spare_00_icg SE ) ( spare_00_icg CLK ) + USE SIGNAL ;
     - spare_00_high ( spare_00_tie_high H ) ( spare_00_nand A ) ( spare_00_nand B ) ( spare_00_inv0 A )
@@ -87,5 +98,12 @@ NETS 12 ;
     - u_revision.revision\[5\] ( u_revision.g_bit\[5\].u_low L ) ( u_apb.apb_prdata\[5\] D ) + USE SIGNAL ;
     - u_revision.revision\[6\] ( u_revision.g_bit\[6\].u_low L ) ( u_apb.apb_prdata\[6\] D ) + USE SIGNAL ;
     - u_revision.revision\[7\] ( u_revision.g_bit\[7\].u_low L ) ( u_apb.apb_prdata\[7\] D ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( u_clk_leaf0 A ) + USE CLOCK ;
+    - pclk ( PIN pclk ) ( u_pclk_leaf0 A ) ( u_pclk_leaf1 A ) + USE CLOCK ;
+    - clk_leaf_0 ( u_clk_leaf0 Y ) ( u_control.gate CLK ) ( u_queue.entry\[3\] CLK ) ( u_other.count CLK ) + USE CLOCK ;
+    - pclk_leaf_0 ( u_pclk_leaf0 Y ) ( u_apb.apb_prdata\[0\] CLK ) ( u_apb.apb_prdata\[1\] CLK )
+      ( u_apb.apb_prdata\[2\] CLK ) ( u_apb.apb_prdata\[3\] CLK ) + USE CLOCK ;
+    - pclk_leaf_1 ( u_pclk_leaf1 Y ) ( u_apb.apb_prdata\[4\] CLK ) ( u_apb.apb_prdata\[5\] CLK )
+      ( u_apb.apb_prdata\[6\] CLK ) ( u_apb.apb_prdata\[7\] CLK ) + USE CLOCK ;
 END NETS
 END DESIGN
