@@ -572,3 +572,156 @@ findings marked fixed.
      - note
      - Stated in the plan and the integration notes.
      - plan text
+
+Release 1.4
+-----------
+
+Release 1.4's plan (Crewel-DQC plan, section Release 1.4: OVERRUN in the
+metal layers) carried three corrections from a review of the change before
+work began (rows 55 to 57). An engineer with no part in release 1.4 then
+worked cases through the plan's section, the interface and the locked
+limits, with nothing run (rows 58 to 72). That review came after the logic
+difference had been derived from both netlists, and before any database
+was edited; the plan, the interface and the stage were changed for the
+findings marked fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 55
+     - OVERRUN without an interrupt is never seen by the handler that causes
+       it: the handler reads ``EVENT`` (0x1), writes the next target, the
+       count passes it while REACHED is 1, the handler writes 0x1 and
+       ``apb_irq`` falls, and firmware waits for ever.
+     - serious
+     - OVERRUN holds ``apb_irq`` high under ``IRQ_ENABLE[10]``, as REACHED
+       does, taken as it stands after each edge.
+     - the bench copy's case of this sequence (``apb_irq`` stays high, the
+       next read returns 0x2), on RTL and netlists of both tops
+   * - 56
+     - Benches that would fail on release 1.4: the 1.2 GHz grade's
+       core-reset bench checks ``ID`` against 0x44514302, and the main bench
+       fails any ``EVENT`` read with bits 31:1 set.
+     - serious
+     - Release 1.4's patch edits copies of both benches, which the
+       configurations name; the released benches stay as they are.
+     - sign-off bench and extra bench of both release 1.4 tops; the locked
+       bench on release 1.4's RTL fails on ``ID`` and the new bit alone
+   * - 57
+     - The new flop is a port register (its D depends on
+       ``apb_pwdata[1:0]``, ``apb_psel``, ``apb_penable``, ``apb_paddr``),
+       timed for hold from a 0-ns input delay, and a late leaf takes its
+       hold.
+     - serious
+     - Its clock pin goes to REACHED's leaf, with 15 ps of slew in hand;
+       hold at FF is checked with the scan enable free on its D and SI, the
+       read-back, the interrupt and the scan hop.
+     - the stage's report; sign-off timing of both modes at FF and the
+       hold goal of ``dqc_top_g1200_r14``; the scan shift check
+   * - 58
+     - A read of ``EVENT`` could clear OVERRUN if the clear took the
+       completing access and ``apb_pwdata[1]`` without ``apb_pwrite``.
+     - serious
+     - Not a fault of the change: the clear takes the registered write
+       decode of ``EVENT``, which holds ``apb_pwrite``; the plan now says
+       so, and the script's reference is built from registers and ports.
+     - sign-off ``rtl`` and ``equiv`` of both tops; the script's own
+       simulation
+   * - 59
+     - REACHED's leaf clocks port registers, which release 1.3's rule
+       forbids for a new sink.
+     - moderate
+     - The exception and its reason are in the plan; the stage times the
+       whole design's hold after the edit.
+     - the stage's report (arrival against REACHED's, hold of every
+       endpoint)
+   * - 60
+     - The stage checked hold only on the new endpoints, though the router
+       moves released nets beside the changed ones.
+     - moderate
+     - Every endpoint below the margin and more than 0.5 ps below its hold
+       at the start (release 1.3's parasitics) joins the repair list.
+     - the stage's report; sign-off timing
+   * - 61
+     - The grades' hold margins rest on different bases, and the limits
+       hold no hold goal.
+     - moderate
+     - The plan derives both: 9 ps at 1.2 GHz keeps the configuration's
+       6-ps goal, 5 ps at 1.067 GHz keeps its only bar, zero.
+     - sign-off timing and goal of both tops
+   * - 62
+     - A buffer from another cluster does not shorten the driver's wire,
+       and released nets that gain a branch were never slew-checked.
+     - moderate
+     - Every net the change touched is checked; an over-limit one keeps
+       its released loads and hands the new ones to a buffer of the
+       cluster nearest its driver.
+     - the stage's report; sign-off slew
+   * - 63
+     - ``ID`` would stay 0x02 in the RTL while the layout reads 0x03.
+     - moderate
+     - Not a fault: the patch sets the revision wrapper's value to 0x03.
+     - sign-off ``rtl`` and ``equiv``; the benches' ``ID`` read
+   * - 64
+     - The plan does not say how equivalence matches the spare flop to the
+       RTL's register.
+     - moderate
+     - The spare keeps its name (a new name would fail ``base_layers``),
+       stores OVERRUN true, and equivalence matches registers by function.
+     - sign-off ``equiv`` and ``rtl`` of both tops
+   * - 65
+     - No hand-off views were listed for release 1.4.
+     - moderate
+     - Each top's netlist, SPEF, timing views, LEF and GDS are built, the
+       LEF compared with release 1.3's and the views read back.
+     - ``check-r14-views`` of both grades
+   * - 66
+     - Without bench cases for OVERRUN its mutants would survive.
+     - moderate
+     - The bench copy models OVERRUN and has its own cases.
+     - sign-off mutants of both tops
+   * - 67
+     - Firmware for revision 2, writing 0x1 whatever it read, leaves
+       ``apb_irq`` high for ever after an overrun.
+     - moderate
+     - The interface states the handler rule (write back the bits read)
+       and keys it to ``ID[7:0]``; so do the integration notes.
+     - interface and integration text
+   * - 68
+     - "Unless the edge clears REACHED" reads against set-wins for a reach
+       and a write of 0x1 at one edge.
+     - minor
+     - Reworded: unless a write of 1 to bit 0 completes at that edge.
+     - the interface's table of requests that meet; the bench copy's case
+   * - 69
+     - Chain 34's new length must reach the scan checks, and the mapper
+       could take the inverter the scan hop needs.
+     - minor
+     - The flop's cluster gives its first inverter to the hop before
+       mapping; the scan shift check traces the chains from the netlist.
+     - scan shift of both release 1.4 tops
+   * - 70
+     - Nothing happens when the leaf lacks 15 ps of slew in hand, and the
+       75-ps clock limit is not a sign-off bar.
+     - minor
+     - The stage fails before saving when it does; the clock slew check
+       runs on both tops.
+     - the stage; ``checks-r14-top`` of both grades
+   * - 71
+     - The mask comparison's method was not defined.
+     - minor
+     - Cells and layers compared exactly, hierarchically; no fill is laid
+       again, since no cell moves.
+     - ``check-r14-masks`` and its trial with one cell moved
+   * - 72
+     - The fallback has no early signs and no configuration.
+     - minor
+     - The plan names the first signs (the script's report, the leaf's
+       slew) and the fallback's frozen table.
+     - plan text

@@ -233,9 +233,8 @@ Top ports
      - out
      - 1
      - pclk
-     - level, high while
-       ``(ERROR & IRQ_ENABLE[9:0]) | (EVENT.REACHED & IRQ_ENABLE[10])`` is
-       not zero
+     - level, high while ``(ERROR & IRQ_ENABLE[9:0]) | ((EVENT.REACHED |
+       EVENT.OVERRUN) & IRQ_ENABLE[10])`` is not zero
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 35, 35
@@ -253,8 +252,9 @@ The registers are 32 bits wide at word addresses. Only ``apb_paddr[11:2]``
 decodes the register. Every access completes with ``apb_pready`` in its first
 access cycle, apart from the resets (see `Resets`_). A read returns the value
 that the register holds in the access's setup cycle. ``RESULTS_TARGET``,
-``EVENT`` and bit 10 of ``IRQ_ENABLE`` are new in release 1.1, and ``ID``
-read 0x44514301 in release 1.0.
+``EVENT`` and bit 10 of ``IRQ_ENABLE`` are new in release 1.1, and
+``EVENT.OVERRUN`` in release 1.4. ``ID`` read 0x44514301 in release 1.0 and
+0x44514302 from release 1.1 to release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +267,10 @@ read 0x44514301 in release 1.0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x44514302
-     - identification. [31:8] is 0x445143, [7:0] the revision, 2 from release
-       1.1 on. From release 1.3 the revision comes from revision cells that a
-       change in the metal layers alone can set
+     - 0x44514303
+     - identification. [31:8] is 0x445143, [7:0] the revision, 3 from release
+       1.4 on. From release 1.3 the revision comes from revision cells that a
+       change in the metal layers alone can set, and release 1.4 set it so
    * - 0x004
      - ``CTRL``
      - RW
@@ -297,6 +297,7 @@ read 0x44514301 in release 1.0.
      - RW
      - 0
      - [9:0], one bit for each ``ERROR`` bit. [10] for ``EVENT.REACHED``
+       and ``EVENT.OVERRUN``
    * - 0x018
      - ``RESULTS``
      - RO
@@ -313,7 +314,8 @@ read 0x44514301 in release 1.0.
      - W1C
      - 0
      - [0] REACHED: set when an armed target is reached, cleared by
-       writing 1
+       writing 1. [1] OVERRUN: set when a target is reached while REACHED
+       is 1, cleared by writing 1
 
 Unlisted bits read 0 and ignore writes.
 
@@ -360,8 +362,8 @@ STATUS bits that come from the core lag it by up to five pclk cycles.
    * - Write to ``RESULTS_TARGET``
      - written, and the target armed (see `Results reached`_)
    * - Write to ``EVENT``
-     - REACHED cleared if bit 0 is written as 1, unless REACHED is set in
-       the same cycle
+     - REACHED cleared if bit 0 is written as 1, and OVERRUN if bit 1 is,
+       each unless it is set in the same cycle
 
 Results reached
 ---------------
@@ -396,14 +398,77 @@ cycle as its setup cycle returns.
   completes the write, unless REACHED is set at that edge, which then wins.
   A clear does not arm the target again: REACHED is set only once for each
   write of ``RESULTS_TARGET``. A target reached while REACHED is still 1
-  leaves it at 1, so firmware that counts events clears REACHED before it
-  writes the next target.
+  leaves it at 1 and sets OVERRUN (below).
+- Overrun. From release 1.4, ``EVENT.OVERRUN`` is set at the end of a pclk
+  cycle in which a target is reached (the condition that sets REACHED)
+  while REACHED is 1, unless a write of 1 to bit 0 of ``EVENT`` completes
+  at that edge. Such a write and a reach at one edge leave REACHED at 1 for
+  the new event, so nothing is lost and OVERRUN is not set. Writing 1 to bit 1 of ``EVENT``
+  clears OVERRUN at the edge that completes the write, unless OVERRUN is
+  set at that edge, which then wins. One write clears bits 0 and 1 each on
+  its own, so writing 0x3 clears both and 0x1 leaves OVERRUN as it is.
 - Interrupt. ``apb_irq`` is a register that takes, at each pclk edge,
-  ``(ERROR & IRQ_ENABLE[9:0]) | (EVENT.REACHED & IRQ_ENABLE[10])`` as they
-  stand after that edge. With ``IRQ_ENABLE[10]`` at 1 it rises at the edge
-  that sets REACHED, or at the edge that writes the enable while REACHED is
-  1, and it falls at the edge that clears REACHED or the enable, unless an
-  enabled ``ERROR`` bit holds it high.
+  ``(ERROR & IRQ_ENABLE[9:0]) | ((EVENT.REACHED | EVENT.OVERRUN) &
+  IRQ_ENABLE[10])`` as they stand after that edge. With ``IRQ_ENABLE[10]``
+  at 1 it rises at the edge that sets REACHED or OVERRUN, or at the edge
+  that writes the enable while either is 1, and it falls at the edge that
+  leaves both clear or clears the enable, unless an enabled ``ERROR`` bit
+  holds it high. A handler that writes its next target before it clears
+  REACHED therefore sees the interrupt stay high when that target was
+  reached in the meantime, and reads ``EVENT`` as 0x2.
+- Handler. A handler reads ``EVENT``, writes back exactly the bits that it
+  read, and counts OVERRUN as one more target reached. Firmware written for
+  revision 2, which writes 0x1 whatever it read, leaves OVERRUN set and
+  ``apb_irq`` high after that sequence, so it must check ``ID[7:0]`` and
+  clear bit 1 on revision 3.
+
+.. list-table:: EVENT where requests meet at one pclk edge (release 1.4)
+   :header-rows: 1
+
+   * - At the edge
+     - REACHED after it
+     - OVERRUN after it
+   * - a reach while REACHED is 0, and a write of ``EVENT`` with any bits
+     - 1
+     - 0 if bit 1 is written as 1, else unchanged
+   * - a reach while REACHED is 1, no write of ``EVENT``
+     - 1
+     - 1
+   * - a reach while REACHED is 1, ``EVENT`` written 0x0
+     - 1
+     - 1
+   * - a reach while REACHED is 1, ``EVENT`` written 0x1
+     - 1
+     - unchanged
+   * - a reach while REACHED is 1, ``EVENT`` written 0x2
+     - 1
+     - 1
+   * - a reach while REACHED is 1, ``EVENT`` written 0x3
+     - 1
+     - 0
+   * - the write of ``RESULTS_TARGET`` completes, and the written value is
+       already reached
+     - 1
+     - 1 if REACHED was 1, else unchanged
+   * - the write of ``RESULTS_TARGET`` completes, and only the old target
+       is reached
+     - unchanged
+     - unchanged
+   * - the first cycle in which the APB side sees the core running ends
+       with an armed target reached
+     - 1
+     - 1 if REACHED was 1, else unchanged
+   * - an APB reset
+     - 0
+     - 0
+   * - a core reset alone
+     - unchanged
+     - unchanged
+
+The first access after an APB reset reads ``EVENT`` as 0. The first access
+after a core reset alone reads REACHED and OVERRUN as they stood before it,
+with no target compared meanwhile, and ``apb_irq`` follows them under
+``IRQ_ENABLE[10]``.
 
 Core reset. The APB side follows the core's reset through a synchronizer of
 its own, fed by the core's reset synchronizer. That synchronizer takes the
@@ -418,7 +483,7 @@ the APB side sees the reset, may then read any value, and reads 0 once the
 reset has ended.
 
 - While the APB side sees the core in reset, nothing is compared and
-  REACHED is not set. A REACHED that is already 1 stays 1.
+  neither REACHED nor OVERRUN is set. Either that is already 1 stays 1.
 - The first cycle in which the APB side sees the core in reset after seeing
   it running disarms a target armed before that cycle, at the end of that
   cycle. Such a target sets nothing, also after the reset, even when the
@@ -430,8 +495,8 @@ reset has ended.
   in which the APB side sees the core running again, when ``RESULTS`` reads
   0.
 
-APB reset. An APB reset clears TARGET, REACHED, ``IRQ_ENABLE`` and the
-arming, and restarts both the count's synchronizer and the core reset's,
+APB reset. An APB reset clears TARGET, REACHED, OVERRUN, ``IRQ_ENABLE``
+and the arming, and restarts both the count's synchronizer and the core reset's,
 which reset together with the registers behind them. Until both have
 refilled, ``RESULTS`` reads 0 and the APB side sees the core in reset, so
 nothing is compared and no target is disarmed. The core is seen running

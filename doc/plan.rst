@@ -1243,3 +1243,140 @@ thread count that made its released layout (6 for the lanes and the
 1.2 GHz top, 4 for the 1.067 GHz top and the views of that grade), and the
 release 1.3 stages with 4, whatever ``THREADS`` says, so that a
 development build and a clean build give the same layout.
+
+Release 1.4: OVERRUN in the metal layers
+----------------------------------------
+
+Release 1.4 adds ``EVENT[1]`` OVERRUN and sets ``ID`` to 0x44514303, on
+release 1.3's routed top of each grade, in the metal and via layers alone.
+OVERRUN is set when a target is reached while REACHED is 1 and that edge
+does not clear REACHED, is cleared by writing 1 to bit 1, and holds
+``apb_irq`` under ``IRQ_ENABLE[10]`` as REACHED does (Crewel-DQC interface,
+Results reached). The lanes are release 1.3's, and every target of each
+grade stands, the 1.2 GHz top's hold goal of 6 ps at FF included. The
+configurations are ``dqc_top_r14`` and ``dqc_top_g1200_r14``, with
+``[frozen]`` keeping ``base_layers``, pins, pin order and outline against
+release 1.3's routed top and nothing under ``except``.
+
+The RTL change is release 1.4's patch, applied after release 1.3's in each
+grade's copy. In the results event, with ``clear_reached`` and
+``clear_overrun`` the completing write of ``EVENT`` with bit 0 or bit 1::
+
+    overrun_next = hit & reached & !clear_reached | overrun & !clear_overrun
+
+and the register clears on the APB reset. The read-back of ``EVENT`` gains
+bit 1, and the interrupt register's next state gains
+``overrun_next & irq_enable_next[10]``.
+
+The logic difference
+~~~~~~~~~~~~~~~~~~~~
+
+The two grades' tops were synthesized apart, so the difference is derived
+from each netlist's own nets rather than written once. A script
+(``flow/r14/difference.py``) simulates release 1.3's netlist on 4,096
+random vectors, with the upper address bits biased low so that the register
+decodes are exercised, and finds each net that the change reads by its
+function of the registers and ports:
+
+- the reach condition, as the net in REACHED's next-state cone that does
+  not depend on REACHED and with which that next state is
+  ``rst_n & (reach | keep)``;
+- ``keep`` (REACHED held, not cleared at this edge), the APB reset, a
+  completing access, ``apb_pwdata[1]``, a captured access and the decode of
+  ``EVENT``'s word address, each in whichever polarity the netlist has, and
+  the copy whose driver lies nearest the register;
+- the registered write decode of ``EVENT`` (``write_event``, which holds
+  ``apb_pwrite``), from its register's QN, so that a read of ``EVENT``
+  never clears OVERRUN whatever ``apb_pwdata`` holds;
+- the next states of the interrupt register, of ``IRQ_ENABLE[10]`` and of
+  the read-back register ``apb_prdata[1]`` at their D pins.
+
+Neither netlist has the clear of OVERRUN or the captured access to
+``EVENT`` as a net of its own, so both are built from the nets above. The
+script then maps the new logic onto spare gates, nearest cluster first,
+with NAND and NOR also taken from AOI21 and OAI21 with one input on a tie
+net, and an inverter wherever two inputs differ in polarity. The flop's
+cluster gives its first inverter to the scan hop before anything else is
+mapped. The script simulates the mapped logic against the reference next
+states of OVERRUN, the interrupt and the read-back, built from the
+registers and ports rather than from the nets it found, and fails before
+any edit when a net is missing or the spares run out. Sign-off's ``rtl``
+and ``equiv`` checks then compare the changed netlist with the patched RTL
+and its synthesis.
+
+.. list-table:: The change at each grade (the script's reports)
+   :header-rows: 1
+
+   * - Item
+     - 1.067 GHz top
+     - 1.2 GHz top
+   * - Reach condition, keep, APB reset
+     - complements, complements, complement
+     - complements, complements, true
+   * - Spare flop
+     - ``spare_11_sdf0``, 4.8 um from REACHED
+     - ``spare_11_sdf0``, 7.3 um from REACHED
+   * - Spare gates (without the flop)
+     - 12 in clusters 11 and 17
+     - 16 in clusters 11, 13, 17 and 20
+
+The flop and its scan hop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new flop's D depends on ``apb_pwdata[1:0]``, ``apb_psel``,
+``apb_penable`` and ``apb_paddr``, so it is a port register, and its hold
+is timed from a 0-ns input delay at the mean pclk arrival. Its clock pin
+goes to REACHED's own pclk leaf, whose arrival is REACHED's. This departs
+from release 1.3's rule that a new sink never goes on a leaf that clocks
+port registers, on purpose: the new flop is itself a port register that
+reads beside REACHED, and any other leaf would arrive later and take the
+difference off its hold. The stage fails unless the leaf keeps 15 ps of
+slew in hand at SS with the new sink, and it reports the flop's arrival
+against REACHED's. The extra sink delays the leaf by a fraction of a
+picosecond, which the stage's hold check over the whole design sees. Its SE pin goes to REACHED's ``scan_en``
+net. In the APB chain (bit 34) it follows REACHED, and its QN reaches the
+next flop through the cluster's first inverter, so chain 34 grows by one
+flop and keeps its polarity: a bit shifted in comes out as before, one
+shift later.
+
+Timing, hold and slew
+~~~~~~~~~~~~~~~~~~~~~
+
+pclk has a 10-ns period, so setup on the new paths has nanoseconds to
+spare, and hold at FF and slew are what the change can break. After the
+edits the stage routes only the changed nets, extracts, and checks hold
+at FF on the new flop's D and SI, on the read-back and interrupt registers
+and on the scan hop, with the scan enable left free so that the shift
+paths are timed too, against the grade's margin (9 ps at 1.2 GHz, 5 ps at
+1.067 GHz, as release 1.3's stage). The router reads hold about 3 ps
+kinder than sign-off, so 9 ps keeps the 1.2 GHz top's goal of 6 ps, and
+5 ps keeps the 1.067 GHz top above zero, its only bar. Every other
+endpoint of the design that falls below the margin and more than 0.5 ps
+below its hold at the start (release 1.3's own parasitics) joins the list,
+since the router moves released nets beside the changed ones. An endpoint
+short of the margin gets a spare delay cell of the nearest cluster in front
+of its pin, and the stage fails if its setup slack has less than 45 ps of
+room. Every net that the change touched, released ones included, is
+checked against the 150-ps slew limit; one over it keeps its released loads
+and hands the new ones to a spare buffer of the cluster nearest its driver
+(the strong ``BUFx4`` where the cluster has one). Each round routes the
+changed nets again, and the stage fails if any cell moved, changed or
+appeared.
+
+Masks
+~~~~~
+
+A comparison of each GDS layer with release 1.3's (``make
+check-r14-masks``) lists the layers that changed, that is the masks to
+remake, and fails if a base layer changed. The revision cells are joined in
+the lowest metal, so the first metal and via layers are on the list in any
+case.
+
+If the change cannot be made in a grade's metal layers after three
+attempts that each fix a different cause, that grade's result stays on the
+pending list with what stops it, and a base-layer change is planned
+instead: the new flop and its gates placed by a normal engineering-change
+stage, as release 1.1's were, under a configuration of its own whose
+``[frozen]`` keeps placement, pins, pin order and outline but not the
+base layers. The difference script's report (nets found, spares taken)
+and the leaf's slew are the first signs, and both come before any edit.
