@@ -107,6 +107,7 @@ include flow/signoff.mk
 -include flow/boundary.mk
 -include flow/eco.mk
 -include flow/r13.mk
+-include flow/r14.mk
 
 # The 1.2 GHz grade, whose own make runs in a copy of the sources
 ifeq ($(GRADE),)
@@ -126,6 +127,7 @@ $(TOP)/%: override private THREADS := $(TOP_LAYOUT_THREADS)
 $(TOP_VIEWS)/%: override private THREADS := $(TOP_LAYOUT_THREADS)
 $(ECO_TOP)/% $(ECO_VIEWS)/%: override private THREADS := 4
 $(R13)/%: override private THREADS := 4
+$(R14)/%: override private THREADS := 4
 
 .PHONY: ci
 ci: $(CI_TARGETS)

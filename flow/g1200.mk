@@ -123,35 +123,6 @@ kept12-digests:
 	{ echo "# generated-by: make kept12-digests (flow/g1200.mk), from the build of release 1.2 that its sign-off read"; \
 	  $(kept12_digests); } > $(KEPT12_DIGESTS)
 
-# Release 1.3, kept as it was
-# Release 1.4 starts from release 1.3's routed tops and reads its lanes, so
-# the lanes, tops, views and the tops' reference netlists of both grades
-# must equal those of the build that release 1.3's sign-off read, whose
-# digests runs/release-1.3.sha256 keeps.
-KEPT13_DIGESTS := runs/release-1.3.sha256
-kept13_level = $(addprefix $(1)r13/,dqc_lane/change.def dqc_lane/change.v $(foreach corner,SS TT FF,dqc_lane/change.$(corner).spef) \
-  $(addprefix dqc_lane/views/dqc_lane.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef)) \
-  dqc_top/synth/dqc_top.v dqc_top/change.def dqc_top/change.v $(foreach corner,SS TT FF,dqc_top/change.$(corner).spef) \
-  $(addprefix dqc_top/views/dqc_top.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef)))
-kept13_gds = $(addprefix $(1)r13/,dqc_lane/change.gds dqc_lane/views/dqc_lane.gds dqc_top/dqc_top.gds dqc_top/views/dqc_top.gds)
-KEPT13_FILES := $(call kept13_level,) $(call kept13_level,$(GRADE_NAME)/)
-KEPT13_GDS := $(call kept13_gds,) $(call kept13_gds,$(GRADE_NAME)/)
-kept13_digests = (cd $(BUILD) && sha256sum $(KEPT13_FILES) && python3 $(CURDIR)/scripts/gds_digest.py $(KEPT13_GDS))
-
-.PHONY: check-kept13 kept13-digests
-check-kept13:
-	@test -r $(KEPT13_DIGESTS) || { echo "check-kept13: $(KEPT13_DIGESTS) is missing"; exit 1; }
-	@$(kept13_digests) > $(BUILD)/kept13.sha256
-	@grep -v '^#' $(KEPT13_DIGESTS) | diff - $(BUILD)/kept13.sha256 > $(BUILD)/kept13.diff || { \
-	  echo "check-kept13: these files differ from release 1.3's:"; grep '^>' $(BUILD)/kept13.diff | cut -c3-; exit 1; }
-	@echo "check-kept13: $$(wc -l < $(BUILD)/kept13.sha256) files of both grades' release 1.3 lanes, tops and views equal release 1.3's"
-
-# The digests file itself, written from the build that release 1.3's
-# sign-off read
-kept13-digests:
-	{ echo "# generated-by: make kept13-digests (flow/g1200.mk), from the build of release 1.3 that its sign-off read"; \
-	  $(kept13_digests); } > $(KEPT13_DIGESTS)
-
 # Release 1.3 of the grade
 # Its sources are a copy with release 1.1's patch, the grade's and release
 # 1.3's applied, and the grade's make builds its levels (flow/r13.mk).
@@ -266,8 +237,8 @@ CI_TARGETS += ci-function-grade check-grade-reset ci-early-grade
 # Release 1.1's files are shown equal to its release's, and the grade's
 # levels are built and shown equal to release 1.2's, before the chains of
 # sign-off and checks of each release start (flow/signoff.mk).
-SIGNOFF_STEPS += check-kept grade-lane grade-top check-kept12
-SIGNOFF_CHAINS += release12 release13_g1200
+SIGNOFF_STEPS += check-kept grade-lane grade-top check-kept12 r13-lane r13-top grade-r13-lane grade-r13-top check-kept13
+EARLIER_CHAINS += release12 release13_g1200
 SIGNOFF_CHAIN_release12 := check-grade-reset signoff-grade-lane checks-grade-lane signoff-grade-top checks-grade-top \
   checks-grade-flat checks-grade-boundary check-grade-views
 SIGNOFF_CHAIN_release13_g1200 := grade-r13-lane grade-r13-top signoff-grade-r13-lane checks-grade-r13-lane \
@@ -283,3 +254,79 @@ doc/images/dqc_top_g1200_%.png: $(GRADE_SRC)/.applied
 	mkdir -p $(GRADE_SRC)/doc/images
 	$(call grade_make,doc/images/dqc_top_$*.png)
 	cp -f $(GRADE_SRC)/doc/images/dqc_top_$*.png $@
+
+# Release 1.3, kept as it was
+# Release 1.4 starts from release 1.3's routed tops and reads its lanes, so
+# the lanes, tops, views and the tops' reference netlists of both grades
+# must equal those of the build that release 1.3's sign-off read, whose
+# digests runs/release-1.3.sha256 keeps.
+KEPT13_DIGESTS := runs/release-1.3.sha256
+kept13_level = $(addprefix $(1)r13/,dqc_lane/change.def dqc_lane/change.v $(foreach corner,SS TT FF,dqc_lane/change.$(corner).spef) \
+  $(addprefix dqc_lane/views/dqc_lane.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef)) \
+  dqc_top/synth/dqc_top.v dqc_top/change.def dqc_top/change.v $(foreach corner,SS TT FF,dqc_top/change.$(corner).spef) \
+  $(addprefix dqc_top/views/dqc_top.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef)))
+kept13_gds = $(addprefix $(1)r13/,dqc_lane/change.gds dqc_lane/views/dqc_lane.gds dqc_top/dqc_top.gds dqc_top/views/dqc_top.gds)
+KEPT13_FILES := $(call kept13_level,) $(call kept13_level,$(GRADE_NAME)/)
+KEPT13_GDS := $(call kept13_gds,) $(call kept13_gds,$(GRADE_NAME)/)
+kept13_digests = (cd $(BUILD) && sha256sum $(KEPT13_FILES) && python3 $(CURDIR)/scripts/gds_digest.py $(KEPT13_GDS))
+
+.PHONY: check-kept13 kept13-digests
+check-kept13:
+	@test -r $(KEPT13_DIGESTS) || { echo "check-kept13: $(KEPT13_DIGESTS) is missing"; exit 1; }
+	@$(kept13_digests) > $(BUILD)/kept13.sha256
+	@grep -v '^#' $(KEPT13_DIGESTS) | diff - $(BUILD)/kept13.sha256 > $(BUILD)/kept13.diff || { \
+	  echo "check-kept13: these files differ from release 1.3's:"; grep '^>' $(BUILD)/kept13.diff | cut -c3-; exit 1; }
+	@echo "check-kept13: $$(wc -l < $(BUILD)/kept13.sha256) files of both grades' release 1.3 lanes, tops and views equal release 1.3's"
+
+# The digests file itself, written from the build that release 1.3's
+# sign-off read
+kept13-digests:
+	{ echo "# generated-by: make kept13-digests (flow/g1200.mk), from the build of release 1.3 that its sign-off read"; \
+	  $(kept13_digests); } > $(KEPT13_DIGESTS)
+
+# Release 1.4 of the grade
+# Its sources are the grade's release 1.3 copy with release 1.4's patch, and
+# the grade's make builds the change (flow/r14.mk).
+GRADE_R14_SRC := $(GRADE_BUILD)/r14/src
+
+$(GRADE_R14_SRC).inputs: FORCE
+	$(call stamp,$(ECO_PATCH) $(GRADE_PATCH) $(R13_PATCH) $(R14_PATCH) $(GRADE_SOURCES) $(sort $(shell find grades -type f)),)
+
+$(GRADE_R14_SRC)/.applied: $(GRADE_R14_SRC).inputs
+	$(call r14_sources,$(GRADE_R14_SRC),$(ECO_PATCH) $(GRADE_PATCH),$(GRADE_COPIED) grades)
+
+.PHONY: grade-r14-top
+grade-r14-top: grade-r13-top $(GRADE_R14_SRC)/.applied
+	$(call grade_make,r14-top)
+
+GRADE_R14_TOP_SIGNOFF := $(SIGNOFF) run signoff/dqc_top_g1200_r14.toml -D build=$(BUILD)
+
+.PHONY: signoff-grade-r14-top
+signoff-grade-r14-top: grade-r14-top
+	$(GRADE_R14_TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+.PHONY: checks-grade-r14-top checks-grade-r14-flat check-grade-r14-views check-grade-r14-masks check-grade-r14-masks-trial
+checks-grade-r14-top: grade-r14-top
+	$(call grade_make,checks-r14-top)
+
+checks-grade-r14-flat: grade-r14-top
+	$(call grade_make,checks-r14-flat)
+
+check-grade-r14-views: grade-r14-top
+	$(call grade_make,check-r14-views)
+
+check-grade-r14-masks: grade-r14-top
+	$(call grade_make,check-r14-masks)
+
+check-grade-r14-masks-trial: grade-r13-top
+	$(call grade_make,check-r14-masks-trial)
+
+SIGNOFF_CHAINS += release14_g1200
+SIGNOFF_CHAIN_release14_g1200 := grade-r14-top signoff-grade-r13-lane signoff-grade-r14-top checks-grade-r14-top checks-grade-r14-flat \
+  check-grade-r14-views check-grade-r14-masks
+
+# CI: release 1.4's function checks of the grade's top
+.PHONY: ci-function-grade-r14
+ci-function-grade-r14: $(GRADE_R14_SRC)/.applied
+	$(GRADE_R14_TOP_SIGNOFF) --only $(FUNCTION_CHECKS) --out $(GRADE_BUILD)/r14/signoff/top_function -j $(THREADS)
+CI_TARGETS += ci-function-grade-r14

@@ -284,8 +284,11 @@ checks-r13-lane: r13-lane
 	python3 scripts/trunk_report.py --level lane $(R13_LANE)/change.def
 	python3 scripts/slvt_share.py $(R13_LANE)/change.def
 	scripts/scan_shift.sh --top dqc_lane --netlist $(R13_LANE)/change.v
+	scripts/clock_leaves.sh --def $(R13_LANE)/change.def --spef '$(R13_LANE)/change.%c.spef' --sdc $(R13_LANE_SDC) \
+	  --csv $(R13)/checks/dqc_lane.leaves.csv
 	python3 scripts/spare_inventory.py --level lane $(R13_LANE)/change.def $(R13_LANE_CONTROL) \
-	  --distance $(R13_LANE_DISTANCE) --max-utilization 53
+	  --distance $(R13_LANE_DISTANCE) --max-utilization 53 \
+	  --leaves $(R13)/checks/dqc_lane.leaves.csv --chains $(R13)/checks/dqc_lane/chains.txt
 	python3 scripts/lef_compare.py $(LANE_VIEWS)/dqc_lane.lef $(R13_LANE_VIEWS)/dqc_lane.lef
 
 checks-r13-top: r13-top
@@ -295,8 +298,11 @@ checks-r13-top: r13-top
 	scripts/scan_shift.sh --top dqc_top --netlist $(R13_TOP)/change.v --block dqc_lane=$(R13_LANE)/change.v
 	scripts/xcheck.sh --files $(filter %_pkg.sv,$(R13_RTL)) $(R13_RTL_FILES) sim/*.sv
 	scripts/xcheck.sh --netlist $(R13_TOP)/change.v --netlist $(R13_LANE)/change.v
+	scripts/clock_leaves.sh --def $(R13_TOP)/change.def --spef '$(R13_TOP)/change.%c.spef' --sdc $(R13_SDC) \
+	  $(R13_LANE_VIEW_ARGS) --csv $(R13)/checks/dqc_top.leaves.csv
 	python3 scripts/spare_inventory.py --level top $(R13_TOP)/change.def --lef $(R13_LANE_VIEWS)/dqc_lane.lef \
-	  $(R13_TOP_CONTROL) --distance $(R13_TOP_DISTANCE) --revision 0x02
+	  $(R13_TOP_CONTROL) --distance $(R13_TOP_DISTANCE) --revision 0x02 \
+	  --leaves $(R13)/checks/dqc_top.leaves.csv --chains $(R13)/checks/dqc_top/chains.txt
 
 checks-r13-flat: r13-top
 	scripts/flat_checks.sh --top-netlist $(R13_TOP)/change.v --lane-netlist $(R13_LANE)/change.v \
@@ -351,7 +357,7 @@ ci-function-r13: $(R13_SRC)/.applied
 	$(R13_TOP_SIGNOFF) --only $(FUNCTION_CHECKS) --out $(R13)/signoff/top_function -j $(THREADS)
 CI_TARGETS += ci-function-r13
 
-SIGNOFF_CHAINS += release13
+EARLIER_CHAINS += release13
 SIGNOFF_CHAIN_release13 := r13-lane r13-top signoff-r13-lane checks-r13-lane signoff-r13-top checks-r13-top \
   checks-r13-flat checks-r13-boundary check-r13-views
 endif

@@ -80,18 +80,43 @@ ir-early: $(LANE)/place.odb $(TOP)/place.odb
 	echo "make ir-early: both levels within their share"
 
 # Everything, from a clean checkout to GDS
-# First, in turn, the steps that build what every release reads: release
-# 1.0's lane and routed top from the frozen sources, shown equal to release
-# 1.0's, and the functional ECO that makes release 1.1's top. Then the
-# chains of each release's sign-off and own checks side by side, each in
-# turn and with its output in a log of its own. Each step runs even when an
-# earlier one fails, so one run reports every miss, and the target fails at
-# the end if any did. A clone without release 1.0's commit fails the first
-# step, and nothing later is signed off.
+# First, in turn, the steps that rebuild every release that release 1.4
+# starts from: release 1.0's lane and routed top from the frozen sources,
+# release 1.1's ECO'd top, the 1.2 GHz grade's lane and top and release
+# 1.3's lanes and tops of both grades, each release shown equal to its
+# digests. Then release 1.4's chain of each grade, its sign-off and own
+# checks, side by side. Each step runs even when an earlier one fails, so
+# one run reports every miss, and the target fails at the end if any did.
+# A clone without release 1.0's commit fails the first step, and nothing
+# later is signed off. The earlier releases' sign-off stands in their
+# records, and make signoff-earlier runs it again.
 SIGNOFF_STEPS := check-base-sources lane-final lane-views top-eco top-gds top-views check-base eco-gds eco-views
-SIGNOFF_CHAINS := release11
+SIGNOFF_CHAINS :=
+EARLIER_CHAINS := release11
 SIGNOFF_CHAIN_release11 := signoff-lane checks-lane signoff-eco checks-eco checks-eco-flat checks-eco-boundary check-eco-views
 SIGNOFF_LOGS := $(BUILD)/signoff-chains
+
+# Memory
+# The chains run side by side only while the peaks of their running steps,
+# as runs/memory.csv records them from an earlier run, fit the budget of
+# the build machine (47 GB); a step with no record is taken at the largest
+# recorded peak. Each run writes the peaks it measured to its log folder,
+# for the next.
+SIGNOFF_MEMORY_GB := 40
+SIGNOFF_PEAKS := runs/memory.csv
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call run_chains,chains): the chains side by side, scheduled by memory
+define run_chains
+	python3 scripts/run_chains.py --budget-gb $(SIGNOFF_MEMORY_GB) --peaks $(SIGNOFF_PEAKS) --log-dir $(SIGNOFF_LOGS) \
+	  --record $(SIGNOFF_LOGS)/memory.$(1).csv \
+	  $(foreach chain,$(2),$(chain)=$(subst $(space),$(comma),$(strip $(SIGNOFF_CHAIN_$(chain))))) || true
+	@for chain in $(2); do \
+	  echo "== chain $$chain"; grep -h -e '^== ' -e '^SIGNOFF ' -e '^PASS' -e '^FAIL' -e '^failed:' $(SIGNOFF_LOGS)/$$chain.log; \
+	done
+endef
 
 # $(call signoff_steps,steps): runs the steps in turn and prints the failed ones last
 define signoff_steps
@@ -103,18 +128,31 @@ define signoff_steps
 	echo "failed:$$failed"
 endef
 
-.PHONY: signoff
+SIGNOFF_CHAIN_common = $(filter-out check-base-sources,$(SIGNOFF_STEPS))
+
+.PHONY: signoff signoff-earlier signoff-verdict
 signoff:
 	@$(MAKE) --no-print-directory check-base-sources || { \
 	  echo "make signoff: stopped: release 1.1 is built only on release 1.0's own sources"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@{ $(call signoff_steps,$(filter-out check-base-sources,$(SIGNOFF_STEPS))); } 2>&1 | tee $(SIGNOFF_LOGS)/common.log
-	@for chain in $(SIGNOFF_CHAINS); do \
-	  echo "== chain $$chain: $(SIGNOFF_LOGS)/$$chain.log"; \
-	  ( $(MAKE) --no-print-directory signoff-chain-$$chain > $(SIGNOFF_LOGS)/$$chain.log 2>&1 ) & \
-	done; wait
-	@for chain in $(SIGNOFF_CHAINS); do \
-	  echo "== chain $$chain"; grep -h -e '^== ' -e '^SIGNOFF ' -e '^PASS' -e '^FAIL' -e '^failed:' $(SIGNOFF_LOGS)/$$chain.log; \
+	$(call run_chains,rebuild,common)
+	$(call run_chains,release14,$(SIGNOFF_CHAINS))
+	@$(MAKE) --no-print-directory signoff-verdict VERDICT_CHAINS="common $(SIGNOFF_CHAINS)"
+
+# Every earlier release's sign-off and own checks again, on the rebuilt
+# levels
+signoff-earlier:
+	@$(MAKE) --no-print-directory check-base-sources || { \
+	  echo "make signoff-earlier: stopped: release 1.1 is built only on release 1.0's own sources"; exit 1; }
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(call run_chains,rebuild,common)
+	$(call run_chains,earlier,$(EARLIER_CHAINS))
+	@$(MAKE) --no-print-directory signoff-verdict VERDICT_CHAINS="common $(EARLIER_CHAINS)"
+
+# A chain whose log has no closing line did not run to its end, and fails.
+signoff-verdict:
+	@for chain in $(VERDICT_CHAINS); do \
+	  grep -q '^failed:' $(SIGNOFF_LOGS)/$$chain.log 2>/dev/null || echo "failed: chain-$$chain-did-not-finish" >> $(SIGNOFF_LOGS)/verdict.log; \
 	done
 	@failed="$$(cat $(SIGNOFF_LOGS)/*.log | sed -n 's/^failed://p' | tr -s ' ')"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
