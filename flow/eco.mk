@@ -238,10 +238,11 @@ checks-eco-boundary: $(ECO_TOP)/dqc_top.gds $(LANE)/final.odb
 	  --top-spef '$(ECO_TOP)/functional.%c.spef' --lane-spef '$(LANE)/final.%c.spef' \
 	  --lib '$(LANE_VIEWS)/dqc_lane.%c.lib' --sdc $(ECO_SDC)
 
-# Picture of the ECO region, with the new cells highlighted
+# Picture of the ECO region, with the new cells highlighted, which only
+# the GUI draws (offscreen)
 doc/images/dqc_top_eco_region.png: $(ECO_TOP)/functional.odb flow/top/eco_picture.tcl
 	$(TOP_ENV) STAGE_IN=$(ECO_TOP)/functional.def CHANGES_IN=$(ECO_TOP)/functional.changes.rpt PICTURE_OUT=$@ \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/eco_picture.tcl > $(ECO_TOP)/picture.log 2>&1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit flow/top/eco_picture.tcl > $(ECO_TOP)/picture.log 2>&1 \
 	  || { tail -n 20 $(ECO_TOP)/picture.log; exit 1; }
 
 doc/images/dqc_top_eco_routed.png: $(ECO_TOP)/functional.odb flow/common/picture.tcl

@@ -1,5 +1,11 @@
 # Picture of the ECO region of the spine, with the new cells highlighted
 
+# Highlights are dropped without a word outside the GUI.
+if {![gui::enabled]} {
+  puts "picture: highlights need the GUI, run openroad with -gui"
+  exit 1
+}
+
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
   read_lef $lef
