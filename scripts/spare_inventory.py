@@ -288,14 +288,32 @@ def main():
     spare_area = sum(spare.area for spare in spares)
     print(f"spares: {len(spares)} cells in {len(clusters)} clusters, {spare_area:.2f} um2, "
           f"{100.0 * len(spares) / cells:.2f}% of the cells and {100.0 * spare_area / cell_area:.2f}% of their area")
-    print(f"  {'type':20} {'master':26} {'strength':>8} {'flavour':>7} {'cells':>6} {'um2':>8}")
+    # A spare is in use once a pin of it joins a net other than its
+    # cluster's tie nets; the tie cells themselves are not counted.
+    in_use = set()
+    spare_names = {spare.name: spare for spare in spares}
+    for net in design.nets.values():
+        tie = re.fullmatch(r"spare_\d+_(high|low)", plain(net.name))
+        for component, _ in net.connections:
+            name = plain(component)
+            if name in spare_names and not tie and spare_names[name].type != "tie":
+                in_use.add(name)
+    print(f"  {'type':20} {'master':26} {'strength':>8} {'flavour':>7} {'cells':>6} {'um2':>8} {'in use':>6} {'free':>5}")
     mix = Counter((spare.type, spare.master) for spare in spares)
+    used_mix = Counter((spare.type, spare.master) for spare in spares if spare.name in in_use)
     for type_name in TYPES:
         for (kind, master), count in sorted(mix.items()):
             if kind == type_name:
                 strength, flavour = master_grade(master)
                 area = library.macros[master].width * library.macros[master].height * count
-                print(f"  {kind:20} {master:26} {strength:>8} {flavour:>7} {count:6d} {area:8.2f}")
+                used_count = used_mix[(kind, master)]
+                free = "" if kind == "tie" else f"{count - used_count:5d}"
+                print(f"  {kind:20} {master:26} {strength:>8} {flavour:>7} {count:6d} {area:8.2f} "
+                      f"{used_count if kind != 'tie' else '':>6} {free:>5}")
+    if in_use:
+        print(f"spares in use: {len(in_use)} ({' '.join(sorted(in_use))})")
+    else:
+        print("spares in use: none")
     flavours = Counter(spare.flavour for spare in spares)
     print("  flavours: " + ", ".join(f"{flavour} {flavours[flavour]}" for flavour in FLAVOURS.values()
                                      if flavours[flavour]))
