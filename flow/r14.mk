@@ -216,6 +216,14 @@ include flow/r14/masks.mk
 
 # Pictures of each top near the change, with the spares in use and their
 # nets highlighted (drawn by the GUI, offscreen)
+r14_picture = QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' STAGE_IN=$(R14_TOP)/change.def \
+  MACRO_LEFS=$(R13_LANE_VIEWS)/dqc_lane.lef PICTURE_OUT=$(1) $(2) \
+  $(OPENROAD) -gui -no_init -no_splash -exit flow/r14/picture.tcl > $(R14)/picture.log 2>&1 \
+  || { tail -n 20 $(R14)/picture.log; exit 1; }
+
+doc/images/dqc_top_r14_die.png: $(R14_TOP)/change.odb flow/r14/picture.tcl
+	$(call r14_picture,$@,PICTURE_RESOLUTION=0.4)
+
 doc/images/dqc_top_r14_change.png: $(R14_TOP)/change.odb flow/r14/picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' STAGE_IN=$(R14_TOP)/change.def \
 	  MACRO_LEFS=$(R13_LANE_VIEWS)/dqc_lane.lef PICTURE_OUT=$@ PICTURE_MARGIN=6 PICTURE_RESOLUTION=0.05 \

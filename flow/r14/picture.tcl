@@ -64,10 +64,16 @@ foreach net $nets {
 }
 puts "picture: [llength $used] spares in use ([lsort [lmap inst $used {$inst getName}]]), [llength $nets] nets"
 
-# A window round the spares in use, with a margin
-set margin [expr {$env(PICTURE_MARGIN) * $dbu}]
-set area [list [expr {($x0 - $margin) / double($dbu)}] [expr {($y0 - $margin) / double($dbu)}] \
-  [expr {($x1 + $margin) / double($dbu)}] [expr {($y1 + $margin) / double($dbu)}]]
+# A window round the spares in use, with a margin, or the whole die
+if {[info exists env(PICTURE_MARGIN)]} {
+  set margin [expr {$env(PICTURE_MARGIN) * $dbu}]
+  set area [list [expr {($x0 - $margin) / double($dbu)}] [expr {($y0 - $margin) / double($dbu)}] \
+    [expr {($x1 + $margin) / double($dbu)}] [expr {($y1 + $margin) / double($dbu)}]]
+} else {
+  set die [$block getDieArea]
+  set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+}
 
 file delete -force $env(PICTURE_OUT)
 # Only the highlighted nets are drawn.
