@@ -126,6 +126,37 @@ plan describes (section What a metal-only change may touch): every metal
 and via layer may change, and no cell may be added, moved, resized or
 removed. The spare inventory of each routed level lists what is there.
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``EVENT[1]`` OVERRUN and sets ``ID`` to 0x44514303, in the
+metal and via layers alone, on release 1.3's routed top of each grade. The
+lanes are release 1.3's, unchanged, and so are the top's outline, pins, pin
+order, bumps, keep-out and every placed cell, fill included.
+
+- Firmware. OVERRUN is set when a target is reached while REACHED is
+  still 1, and it holds ``apb_irq`` under ``IRQ_ENABLE[10]`` as REACHED
+  does. A handler reads ``EVENT``, writes back exactly the bits it read
+  (0x1, 0x2 or 0x3), and counts OVERRUN as one more target reached.
+  Firmware written for revision 2 writes 0x1 whatever it reads, and after
+  an overrun it leaves ``apb_irq`` high; it must read ``ID[7:0]`` and clear
+  bit 1 as well on revision 3 (Crewel-DQC interface, Results reached).
+- Masks. Only the metal and via layers from the first metal up change; the
+  list of masks to remake for each grade is in doc/release.rst and comes
+  from ``make check-r14-masks`` (and its grade twin), which also shows that
+  no base layer changed.
+- Scan. The new register is a spare scan flop, stitched into the APB chain
+  (bit 34) behind REACHED, with the cluster's inverter after it, so chain
+  34 is one flop longer (246 rather than 245) and keeps its polarity: a bit shifted in
+  comes out unchanged, one shift later than in release 1.3.
+- Views. The top's views have the same file names as in the table below,
+  under ``build/r14/dqc_top/views/`` and ``build/g1200/r14/dqc_top/views/``,
+  built by ``make r14-top`` and ``make grade-r14-top``. The LEF equals
+  release 1.3's (``make check-r14-views``), the Liberty views gain the new
+  paths from ``apb_pwdata[1:0]``, ``apb_psel``, ``apb_penable`` and
+  ``apb_paddr`` and to ``apb_prdata[1]`` and ``apb_irq``, and the lane views
+  are release 1.3's.
+
 Hand-off views
 --------------
 
@@ -485,7 +516,7 @@ synchronizer flops are left off the chains.
    * - 34
      - the APB chain
      - ``pclk``
-     - 205
+     - 205 in release 1.0, 245 from release 1.1, 246 from release 1.4
 
 The 35 chains hold 36,965 flops. A full load takes 2,500 shift cycles, 25 us
 at 100 MHz, set by the top's core chains. To shift, the tester holds
@@ -566,6 +597,9 @@ the count is compared modulo 2^32, so a target up to 2^31 - 1 ahead of the
 count is waited for. A core reset disarms a target armed before it, so
 firmware writes the target again after one. No write disarms a target:
 firmware that stops waiting clears ``IRQ_ENABLE[10]`` and ignores REACHED.
+From release 1.4 (``ID[7:0]`` = 3), a target reached while REACHED is
+still 1 sets ``EVENT.OVERRUN``, which also holds ``apb_irq``; the handler
+writes back the bits of ``EVENT`` that it read.
 
 The next job with the same configuration needs no apply, and its setup beats
 may follow the last row beat at once. The block holds them until every row

@@ -1317,8 +1317,15 @@ and its synthesis.
      - ``spare_11_sdf0``, 4.8 um from REACHED
      - ``spare_11_sdf0``, 7.3 um from REACHED
    * - Spare gates (without the flop)
-     - 12 in clusters 11 and 17
+     - 12 in clusters 11 and 17, and cluster 18's x4 buffer for slew
      - 16 in clusters 11, 13, 17 and 20
+   * - Clock leaf, slew in hand at SS
+     - ``eco_clknet_leaf_0_pclk``, 49.6 ps
+     - ``clknet_leaf_4_pclk``, 41.1 ps
+   * - Hold and slew repair
+     - ``write_event``'s QN (177 ps with its new branch) hands that branch
+       to ``spare_18_strong``; no delay cell
+     - none needed
 
 The flop and its scan hop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1335,9 +1342,9 @@ slew in hand at SS with the new sink, and it reports the flop's arrival
 against REACHED's. The extra sink delays the leaf by a fraction of a
 picosecond, which the stage's hold check over the whole design sees. Its SE pin goes to REACHED's ``scan_en``
 net. In the APB chain (bit 34) it follows REACHED, and its QN reaches the
-next flop through the cluster's first inverter, so chain 34 grows by one
-flop and keeps its polarity: a bit shifted in comes out as before, one
-shift later.
+next flop through the cluster's first inverter, so chain 34 grows from 245
+to 246 flops and keeps its polarity: a bit shifted in comes out as before,
+one shift later.
 
 Timing, hold and slew
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1368,7 +1375,9 @@ Masks
 
 A comparison of each GDS layer with release 1.3's (``make
 check-r14-masks``) lists the layers that changed, that is the masks to
-remake, and fails if a base layer changed. The revision cells are joined in
+remake, and fails if a base layer changed. At both grades the list is M1,
+V1 to V6 and M2 to M7, since the router reroutes released nets beside the
+changed ones on every layer it uses. The revision cells are joined in
 the lowest metal, so the first metal and via layers are on the list in any
 case.
 

@@ -1,6 +1,110 @@
 Crewel-DQC releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``EVENT[1]`` OVERRUN, set when a target is reached while
+REACHED is still 1 and held in ``apb_irq`` under ``IRQ_ENABLE[10]``, and
+sets ``ID`` to 0x44514303, in the metal and via layers alone, on release
+1.3's routed top of each grade. The lanes are release 1.3's. Crewel-DQC
+interface, Results reached, gives the bit's rules and the handler's, and
+Crewel-DQC plan, Release 1.4, how the change was made.
+
+Build
+~~~~~
+
+Release 1.4's patch, ``eco/release-1.4.patch``, applied after release
+1.3's in each grade's copy of the sources, changes the results event, the
+interrupt, the read-back and the revision wrapper's value, and copies of
+the bench and of the 1.2 GHz grade's core-reset bench. The change itself is
+a stage on release 1.3's routed top (flow/r14.mk): a script derives the
+logic difference from that netlist's own nets and maps it onto spare
+cells, and the router joins them, moves bit 0 of the revision to its
+tie-high cell, routes only the changed nets and repairs hold and slew with
+spares alone. Every cell, fill included, stays where it is. Release 1.3 and
+every release before it rebuild exactly (``make check-kept13`` compares 62
+files of both grades with runs/release-1.3.sha256).
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+d7b1a1e, with an empty build folder, rebuilt releases 1.0 to 1.3 with
+their digests equal, signed off release 1.3's lanes again with the figures
+of their records, and gave SIGNOFF PASS on both release 1.4 tops, with the
+frozen check passing (base layers, pins, pin order and outline unchanged
+against release 1.3). Every own check of release 1.4 passed at both
+grades, and the run needed nothing by hand (158 minutes). ``signoff run
+--release`` then @RELEASE@ from the commit that adds the run's record
+(runs/signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - IR drop (limit)
+     - Power
+   * - ``dqc_top_r14``
+     - SIGNOFF PASS, 30 checks
+     - +43.9 ps
+     - +8.3 ps
+     - 1.36% VDD, 1.58% VSS (1.7%)
+     - 325.7 mW
+   * - ``dqc_top_g1200_r14``
+     - SIGNOFF PASS, 30 checks
+     - +16.3 ps
+     - +7.5 ps (FF), goal 6 ps
+     - 1.55% VDD, 1.80% VSS (1.85%)
+     - 370.5 mW
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, in the patch: ``overrun`` in the results event, bit 1 of ``EVENT``'s
+  read-back, the interrupt term, and the revision wrapper at 0x03.
+- Layout, at each top: 14 spares in use at the 1.067 GHz top (the flop,
+  11 gates and inverters, the scan hop's inverter and one x4 buffer for
+  slew) and 17 at the 1.2 GHz top, in clusters 11 and 17 (and 18 for the
+  buffer) or 11, 13, 17 and 20; 34 and 38 nets changed; no delay cell was
+  needed. Spares left: 370 of 384 and 367 of 384, 47 flops at each top.
+- Scan: the new flop follows REACHED in chain 34 with the cluster's
+  inverter behind it, so the chain holds 246 flops with its polarity kept.
+- Masks to remake, at both grades: M1, V1, M2, V2, M3, V3, M4, V4, M5, V5,
+  M6, V6 and M7; no base layer changed (runs/release-1.4.rst).
+- Timing before and after, at sign-off: setup at SS went from +44.5 to +43.9 ps
+  at the 1.067 GHz top and stayed at +16.3 ps at the 1.2 GHz top; hold went
+  from +8.0 to +8.3 ps and stayed at +7.5 ps at FF (goal 6 ps). Flat hold at
+  FF of the 1.2 GHz grade went from +8.6 to +8.1 ps; flat setup from +21.8
+  to +21.5 ps. Drop and power did not move. The new paths have nanoseconds
+  of setup at pclk's 10 ns, and the router's hold at FF on them is +30.5 ps
+  or more at both tops.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Sign-off's frozen check passes the base layers with no change, but its
+  figures count the revision bit's move between its two tie cells as one
+  cell added and one removed (signoff/pending, with the checks that stand
+  in).
+- The router reroutes released nets beside the changed ones on every
+  layer up to M7, so every metal and via mask is remade; the change was not
+  held to fewer layers.
+- At the 1.2 GHz top the new flop's clock pin is on REACHED's own leaf but
+  0.4 ps after REACHED's pin; its hold at FF has 84.7 ps by the router.
+- The new flop shares REACHED's leaf, which clocks port registers, against
+  release 1.3's rule for a new sink; the plan states the exception.
+- Firmware written for revision 2, which clears ``EVENT`` with 0x1 alone,
+  leaves ``apb_irq`` high after an overrun on revision 3.
+- The release 1.3 views' limitation and release 1.2's stand: the SRAMs'
+  typical-only views, Liberty views of the functional mode only, the lane
+  view arc about 11 ps pessimistic, the memories' power counted twice, and
+  late-synchronizer orderings argued rather than simulated. Release 1.2's
+  views still fail their read-back (signoff/pending).
+
 Release 1.3
 -----------
 
@@ -115,10 +219,10 @@ Known limitations
 - Sign-off's frozen check leaves fill out, so no ``except`` names it, and
   the revision cone replaces no released cell; the spare flops and clock
   gates are listed under ``except`` of the clock-tree comparison.
-- The inventory does not yet list each cluster's candidate clock leaves and
-  chains by domain, and the scan trace notes rather than fails a
+- The inventory did not list each cluster's candidate clock leaves and
+  chains by domain, and the scan trace noted rather than failed a
   functional flop that is on no chain (Crewel-DQC design review, rows 44 and
-  52).
+  52); both were fixed in release 1.4.
 - The revision bits can be set only in the lowest metal layers, and
   ``ID`` does not tell the grades apart.
 - A cluster serves a one- or two-term change; a wider compare takes

@@ -42,3 +42,7 @@ r13-stage-dev,74e7f4b,all four levels,engineering-change stage on the developmen
 r13-metal-trial,8d57a36,1.067 GHz top,revision 0xFD in the metal layers alone (check-r13-metal-change),,,,0,0,,release-1.3.rst (base layers equal; 8 nets rerouted; bench reads 0x445143fd)
 signoff-clean-1.3,92a047d,both grades,whole sign-off and own checks (make signoff),+30.8 / +44.5 / +27.7 / +16.3,0,+11.3 / +8.0 / +8.4 / +7.5 (FF),0,0,3594 lane / 3657 top (1.2 GHz),signoff.rst (PASS on all four release 1.3 configurations; reruns listed)
 ci-1.3,403435b,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 66 min beside the release runs and reruns)
+r14-g1200-first,98453d6 (before the start-hold rule),1.2 GHz top,release 1.4 stage (repair took an endpoint the change did not move),-13.2,-13.2,+9.1,0,0,,release-1.4.rst (not saved over a release database; the stage now repairs only endpoints that the change moved)
+r14-dev,98453d6,both tops,release 1.4 stage and sign-off on the development build (bench of an older patch),+43.9 / +16.3,0,+8.3 / +7.5 (FF),0,0,3646 / 3657,release-1.4.rst (all checks but the bench and what reads its workload passed)
+signoff-clean-1.4,d7b1a1e,both grades,rebuild of releases 1.0 to 1.3 and whole sign-off of release 1.4 with own checks (make signoff),+43.9 / +16.3,0,+8.3 / +7.5 (FF),0,0,3646 / 3657,signoff.rst (PASS on dqc_top_r14 and dqc_top_g1200_r14; 158 min; nothing by hand)
+ci-1.4,d7b1a1e,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 69 min beside the clean run)

@@ -1,6 +1,120 @@
 Sign-off of both levels
 =======================
 
+Release 1.4: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
+clean clone of commit d7b1a1e with its full history and an empty build
+folder, made inside the project's workspace so that the lock is checked,
+and ``signoff run --release`` on both release 1.4 configurations from a
+checkout of 2e7622c, which adds that run's record to d7b1a1e, on the same
+build. Earlier releases' runs follow below.
+
+Clean-checkout run of d7b1a1e
+-----------------------------
+
+The run took 158 minutes and needed nothing by hand. The rebuild
+chain took 18 minutes: releases 1.0 to 1.3 of both grades were rebuilt
+and came out equal to their digests::
+
+    check-base: 31 files of the lane and the routed top equal release 1.0's
+    check-kept: 31 files of the lane, the ECO'd top and their views equal release 1.1's
+    check-kept12: 31 files of the grade's lane, top and their views equal release 1.2's
+    check-kept13: 62 files of both grades' release 1.3 lanes, tops and views equal release 1.3's
+
+The two chains of release 1.4 then ran side by side under scripts/run_chains.py,
+which planned each step at its peak in runs/memory.csv (steps without one
+at the largest, 12.8 GB) against a 40-GB budget, so that at most three
+sign-off runs could have run at once; two did. Both tops passed, and
+release 1.3's lanes, which the tops' ``levels`` check reads, passed again
+with the figures of their records::
+
+    SIGNOFF PASS dqc_lane_r13: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_r14: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS dqc_lane_g1200_r13: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_g1200_r14: 30 passed; not applicable: antenna, rebuilt, faults, record
+      frozen: base_layers: 0 changes, pins: 0 changes, pin_order: 0 changes, outline: 0 changes
+      goals: hold_slack_ns: 0.007493 (at least 0.006)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS (release 1.3)
+     - Hold (release 1.3)
+     - IR VDD, VSS (limit)
+     - Frozen figures: cells added, removed, resized, moved; nets rerouted
+   * - ``dqc_top_r14``
+     - +43.9 ps (+44.5)
+     - +8.3 ps, shift at FF (+8.0)
+     - 1.36%, 1.58% (1.7%)
+     - 1, 1, 0, 0; 78 (signoff/pending: the revision bit's tie cells)
+   * - ``dqc_top_g1200_r14``
+     - +16.3 ps (+16.3)
+     - +7.5 ps at FF (+7.5), goal 6 ps
+     - 1.55%, 1.80% (1.85%)
+     - 1, 1, 0, 0; 42 (the same)
+
+Power stayed at 325.7 and 370.5 mW, and equivalence (``equiv`` against
+the patched RTL's synthesis, ``rtl`` against the patched RTL) passed at
+both tops with nothing left unproved (its points.txt is empty), so the
+spare flop stands for the RTL's ``overrun`` register.
+Bench and gate simulation passed on the bench copy, coverage was 100% of
+lines and branches, and mutants 29 of 30 (20 of 20 control).
+
+Every own check of release 1.4 passed at both grades: clock-tree slew at
+every tree pin (worst 55.8 and 51.8 ps at SS, limit 75), the trunk report
+(100%), SLVT share (0% and 0.2%), the scan shift of all 35 chains (chain
+34 246 flops, parity 1, as release 1.3's 245 with parity 1), the four-state
+reset check, the spare inventory (revision 0x03, the spare flop on
+REACHED's leaf and in chain 34), flat timing and clock tree (+26.0, +35.4,
++12.7 ps and +21.5, +26.8, +8.1 ps; insertion 474.3 and 459.9 ps, skew
+26.6 and 22.0 ps), the views' read-back (within 0.9 and 0.5 ps above and
+6.9 and 5.7 ps below the routed tops) with the abstracts equal to release
+1.3's, and the masks (13 metal and via masks, no base layer changed) with
+the moved-cell trial failing as it must::
+
+    check-kept13: 62 files of both grades' release 1.3 lanes, tops and views equal release 1.3's
+    SCAN PASS: 35 chains
+    chain 34: 246 flops, parity 1, 2318 bits checked, 0 wrong
+    masks to remake (13): M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+    PASS: no base layer changed
+    check-r14-masks-trial: a cell moved by one site fails the comparison on its base layers
+    make signoff: every step passed
+
+CI (``.ci/run`` on a shallow clone of d7b1a1e, empty HOME) passed in 69
+minutes beside the clean run.
+
+Measured peaks of the steps (``build/signoff-chains/memory.*.csv``, now
+runs/memory.csv):
+
+::
+
+    r14-top                      1.5 GB    2.0 min
+    grade-r14-top                1.6 GB    2.2 min
+    signoff-r13-lane            10.0 GB   23.6 min
+    signoff-grade-r13-lane      10.4 GB   27.6 min
+    signoff-r14-top             12.1 GB   78.1 min
+    signoff-grade-r14-top       14.8 GB   79.1 min
+    checks-r14-top               0.8 GB    8.2 min
+    checks-grade-r14-top         0.8 GB    8.5 min
+    checks-r14-flat              3.9 GB   20.9 min
+    check-r14-views              0.7 GB    1.4 min
+    check-r14-masks-trial        0.6 GB    1.4 min
+    checks-grade-r14-flat        3.8 GB   21.2 min
+    check-grade-r14-views        0.6 GB    1.6 min
+    lane-final                   0.8 GB    1.3 min
+    top-eco                      1.9 GB    1.3 min
+    top-gds                      0.8 GB    1.0 min
+    eco-gds                      2.4 GB    1.8 min
+    grade-lane                   1.0 GB    1.5 min
+    grade-top                    2.1 GB    3.1 min
+    r13-top                      1.9 GB    1.6 min
+    grade-r13-top                2.2 GB    2.0 min
+
+The two tops' sign-off runs peaked at 12.1 and 14.8 GB side by side, with
+the lanes' at 10.0 and 10.4 GB before them, so the 47-GB machine never
+held more than about 27 GB of sign-off; steps under a minute are left out
+above and are in runs/memory.csv.
+
 Release 1.3: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
 clean clone of commit 92a047d with its full history and an empty build
 folder, made inside the project's workspace so that the lock is checked, and
