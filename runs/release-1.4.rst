@@ -131,7 +131,9 @@ The scan shift check traced 35 chains at both tops and shifted a random
 flush through every one. Chain 34 holds 246 flops with parity 1, against
 245 and parity 1 in release 1.3, so the new flop and the cluster's
 inverter behind it leave the chain's polarity as it was. The spare
-inventory after the change (1.067 GHz top)::
+inventory after the change (1.067 GHz top), with the columns of spares in
+use and free that commit 9241368 added after the clean run had started,
+run on the development build, whose DEF equals the clean build's::
 
     type                 master                     strength flavour  cells      um2 in use  free
     flip-flop            SDFHx1_ASAP7_75t_R               x1     RVT     48    17.50      1    47
