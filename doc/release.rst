@@ -36,7 +36,7 @@ of their records, and gave SIGNOFF PASS on both release 1.4 tops, with the
 frozen check passing (base layers, pins, pin order and outline unchanged
 against release 1.3). Every own check of release 1.4 passed at both
 grades, and the run needed nothing by hand (158 minutes). ``signoff run
---release`` then @RELEASE@ from the commit that adds the run's record
+--release`` then passed on both (31 checks each, the record compared) from the commit that adds the run's record
 (runs/signoff.rst).
 
 .. list-table::

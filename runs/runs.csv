@@ -46,3 +46,4 @@ r14-g1200-first,98453d6 (before the start-hold rule),1.2 GHz top,release 1.4 sta
 r14-dev,98453d6,both tops,release 1.4 stage and sign-off on the development build (bench of an older patch),+43.9 / +16.3,0,+8.3 / +7.5 (FF),0,0,3646 / 3657,release-1.4.rst (all checks but the bench and what reads its workload passed)
 signoff-clean-1.4,d7b1a1e,both grades,rebuild of releases 1.0 to 1.3 and whole sign-off of release 1.4 with own checks (make signoff),+43.9 / +16.3,0,+8.3 / +7.5 (FF),0,0,3646 / 3657,signoff.rst (PASS on dqc_top_r14 and dqc_top_g1200_r14; 158 min; nothing by hand)
 ci-1.4,d7b1a1e,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 69 min beside the clean run)
+release-1.4,2e7622c,both tops,signoff run --release against the clean run's record,+43.9 / +16.3,0,+8.3 / +7.5 (FF),0,0,3646 / 3657,signoff.rst (SIGNOFF PASS 31 on both)

@@ -80,6 +80,12 @@ the moved-cell trial failing as it must::
     check-r14-masks-trial: a cell moved by one site fails the comparison on its base layers
     make signoff: every step passed
 
+``signoff run --release`` from a checkout of 2e7622c on the same build
+(each with ``--out`` of its own, side by side, 74 minutes) passed both::
+
+    SIGNOFF PASS dqc_top_r14: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dqc_top_g1200_r14: 31 passed; not applicable: antenna, rebuilt, faults
+
 CI (``.ci/run`` on a shallow clone of d7b1a1e, empty HOME) passed in 69
 minutes beside the clean run.
 
