@@ -80,12 +80,12 @@ ir-early: $(LANE)/place.odb $(TOP)/place.odb
 	echo "make ir-early: both levels within their share"
 
 # Everything, from a clean checkout to GDS
-# First, in turn, the steps that rebuild every release that release 1.4
-# starts from: release 1.0's lane and routed top from the frozen sources,
-# release 1.1's ECO'd top, the 1.2 GHz grade's lane and top and release
-# 1.3's lanes and tops of both grades, each release shown equal to its
-# digests. Then release 1.4's chain of each grade, its sign-off and own
-# checks, side by side. Each step runs even when an earlier one fails, so
+# First, in turn, the steps that rebuild every release: release 1.0's lane
+# and routed top from the frozen sources, release 1.1's ECO'd top, the 1.2
+# GHz grade's lane and top, release 1.3's lanes and tops and release 1.4's
+# tops of both grades, each release shown equal to its digests, and
+# release 1.4.1's tops. Then release 1.4.1's sign-off and own checks of each
+# grade, side by side. Each step runs even when an earlier one fails, so
 # one run reports every miss, and the target fails at the end if any did.
 # A clone without release 1.0's commit fails the first step, and nothing
 # later is signed off. The earlier releases' sign-off stands in their
@@ -136,7 +136,7 @@ signoff:
 	  echo "make signoff: stopped: release 1.1 is built only on release 1.0's own sources"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	$(call run_chains,rebuild,common)
-	$(call run_chains,release14,$(SIGNOFF_CHAINS))
+	$(call run_chains,release141,$(SIGNOFF_CHAINS))
 	@$(MAKE) --no-print-directory signoff-verdict VERDICT_CHAINS="common $(SIGNOFF_CHAINS)"
 
 # Every earlier release's sign-off and own checks again, on the rebuilt
