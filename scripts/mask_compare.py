@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Masks that differ between two GDS files of one design, named by the kit's layers."""
+"""Masks that differ between two GDS files of one design: the XOR of each layer's flattened geometry,
+named by the kit's layers."""
 
 import argparse
+import heapq
+import math
 import os
 import re
 import sys
+import time
+import traceback
 import xml.etree.ElementTree as ElementTree
-from collections import Counter
 
 import klayout.db as db
 
@@ -24,6 +28,11 @@ PURPOSES = {"drawing", "pin", "label", "net", "blockage"}
 # remakes no mask. Pin shapes go into their layer's mask data, except on a
 # layer that the kit draws only as pins (P_SUB).
 ANNOTATIONS = {"label", "net", "blockage"}
+
+# Tiles of 25 um ran the full die fastest of 10, 25, 50 and 110 um, and
+# keep each tile's flattened shapes small.
+TILE_UM = 25.0
+BOXES_SHOWN = 3
 
 
 class CompareError(Exception):
@@ -45,18 +54,31 @@ def kit_layers(tech_path):
         properties = ElementTree.parse(properties_path).getroot()
     except (OSError, ElementTree.ParseError) as error:
         raise CompareError(f"cannot read the layer properties {properties_path}: {error}")
+
+    # An entry without a name (the die area) is named by the map below.
     for entry in properties.iter("properties"):
-        source = re.fullmatch(r"(\d+)/(\d+)(@\d+)?", (entry.findtext("source") or "").strip())
-        label = re.fullmatch(r"\s*\d+\s*/\s*\d+\s+(.+?)\s*", entry.findtext("name") or "")
-        if source and label:
-            words = label.group(1).split()
-            purpose = words[-1].lower() if len(words) > 1 and words[-1].lower() in PURPOSES else ""
-            layer = " ".join(words[:-1] if purpose else words)
-            names[(int(source.group(1)), int(source.group(2)))] = (layer, purpose)
+        source_text = (entry.findtext("source") or "").strip()
+        name_text = (entry.findtext("name") or "").strip()
+        source = re.fullmatch(r"(\d+)/(\d+)(@\d+)?", source_text)
+        if not source:
+            raise CompareError(f"cannot read the layer source '{source_text}' in {properties_path}")
+        if not name_text:
+            continue
+        label = re.fullmatch(r"\d+\s*/\s*\d+\s+(.+)", name_text)
+        if not label:
+            raise CompareError(f"cannot read the layer name '{name_text}' in {properties_path}")
+        words = label.group(1).split()
+        purpose = words[-1].lower() if len(words) > 1 and words[-1].lower() in PURPOSES else ""
+        layer = " ".join(words[:-1] if purpose else words)
+        names[(int(source.group(1)), int(source.group(2)))] = (layer, purpose)
+
     layer_map = technology.findtext("reader-options/lefdef/layer-map") or ""
-    for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", layer_map):
-        layer_name, _, suffix = name.partition(".")
-        names.setdefault((int(layer), int(datatype)), (layer_name, suffix.lower() or "drawing"))
+    for item in re.findall(r"'([^']*)'", layer_map):
+        found = re.fullmatch(r"([\w.]+) : (\d+)/(\d+)", item)
+        if not found:
+            raise CompareError(f"cannot read the layer map entry '{item}' in {tech_path}")
+        layer_name, _, suffix = found.group(1).partition(".")
+        names.setdefault((int(found.group(2)), int(found.group(3))), (layer_name, suffix.lower() or "drawing"))
     if not names:
         raise CompareError(f"no layer names in {tech_path}")
     return names
@@ -82,7 +104,31 @@ def stack_order(layer, number):
     return (0, number)
 
 
-def read_layout(path):
+def parse_markers(values):
+    markers = {}
+    for value in values:
+        found = re.fullmatch(r"(\d+)/(\d+)=(\S+)", value)
+        if not found:
+            raise CompareError(f"cannot read the marker '{value}' (layer/datatype=NAME)")
+        markers[(int(found.group(1)), int(found.group(2)))] = found.group(3)
+    return markers
+
+
+def parse_held(values, known):
+    held = []
+    for value in values:
+        for name in value.split(","):
+            name = name.strip()
+            if not name:
+                raise CompareError(f"cannot read the held layers '{value}' (LAYER,LAYER,...)")
+            if name not in known:
+                raise CompareError(f"held layer {name} is not a layer of the kit's map")
+            if name not in held:
+                held.append(name)
+    return held
+
+
+def read_layout(path, top_name):
     if not os.path.isfile(path):
         raise CompareError(f"cannot read {path}: no such file")
     layout = db.Layout()
@@ -92,7 +138,21 @@ def read_layout(path):
         raise CompareError(f"cannot read {path}: {str(error).splitlines()[0]}")
     if layout.cells() == 0:
         raise CompareError(f"{path} holds no cell")
-    return layout
+    if top_name:
+        top = layout.cell(top_name)
+        if top is None:
+            raise CompareError(f"{path} has no cell {top_name}")
+    else:
+        tops = layout.top_cells()
+        if len(tops) != 1:
+            raise CompareError(f"{path} has {len(tops)} top cells ({' '.join(cell.name for cell in tops)}), "
+                               f"so the top must be given (--top)")
+        top = tops[0]
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer < 0 or info.datatype < 0:
+            raise CompareError(f"{path} has a layer without a GDS number ({info})")
+    return layout, top
 
 
 def layer_indexes(layout):
@@ -103,97 +163,57 @@ def layer_indexes(layout):
     return indexes
 
 
-def layers_used(layout, indexes):
-    """Layers of each cell and everything below it, by cell name."""
-    used = {}
-    for cell_index in layout.each_cell_bottom_up():
-        cell = layout.cell(cell_index)
-        keys = {key for key, index in indexes.items() if not cell.shapes(index).is_empty()}
-        for child in cell.each_child_cell():
-            keys |= used[layout.cell_name(child)]
-        used[cell.name] = keys
-    return used
-
-
-def placements(layout, cell):
-    """Instances of a cell as child name and exact transformation, names and properties left out."""
-    counts = Counter()
-    for instance in cell.each_inst():
-        array = instance.cell_inst
-        name = layout.cell_name(array.cell_index)
-        if array.is_complex():
-            trans = array.cplx_trans
-            key = (name, trans.angle, trans.is_mirror(), trans.mag, trans.disp.x, trans.disp.y)
-        else:
-            trans = array.trans
-            key = (name, trans.rot, trans.disp.x, trans.disp.y)
-        if array.is_regular_array():
-            key += (array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb)
-        counts[key] += 1
+def flat_counts(layout, top, indexes):
+    """Shapes and texts of each layer with the top flattened, from each cell's count times its placements."""
+    placed = {top.cell_index(): 1}
+    for cell_index in layout.each_cell_top_down():
+        count = placed.get(cell_index, 0)
+        if not count:
+            continue
+        for instance in layout.cell(cell_index).each_inst():
+            placed[instance.cell_index] = placed.get(instance.cell_index, 0) + count * instance.size()
+    counts = {}
+    for key, index in indexes.items():
+        shapes = texts = 0
+        for cell_index, count in placed.items():
+            cell_shapes = layout.cell(cell_index).shapes(index)
+            if cell_shapes.is_empty():
+                continue
+            cell_texts = sum(1 for _ in cell_shapes.each(db.Shapes.STexts))
+            shapes += (cell_shapes.size() - cell_texts) * count
+            texts += cell_texts * count
+        counts[key] = (shapes, texts)
     return counts
 
 
-def texts(shapes):
-    return sorted((shape.text_string, str(shape.text_trans)) for shape in shapes.each(db.Shapes.STexts))
+def flat_input(layout, top, index):
+    if index is None:
+        return db.Region()
+    shapes = top.begin_shapes_rec(index)
+    shapes.shape_flags = db.Shapes.SRegions
+    return shapes
 
 
-def same_shapes(old_cell, old_index, new_cell, new_index):
-    old_shapes = old_cell.shapes(old_index) if old_index is not None else None
-    new_shapes = new_cell.shapes(new_index) if new_index is not None else None
-    old_empty = old_shapes is None or old_shapes.is_empty()
-    new_empty = new_shapes is None or new_shapes.is_empty()
-    if old_empty or new_empty:
-        return old_empty and new_empty
-    if not (db.Region(old_shapes) ^ db.Region(new_shapes)).is_empty():
-        return False
-    return texts(old_shapes) == texts(new_shapes)
-
-
-def compare(old, new):
-    """Changed (layer, datatype) pairs, with the cells that differ and what differs in them."""
+def xor_layers(old, old_top, new, new_top, keys, threads):
+    """Merged XOR of each layer over the whole die, tile by tile."""
     old_indexes, new_indexes = layer_indexes(old), layer_indexes(new)
-    keys = set(old_indexes) | set(new_indexes)
-    old_used, new_used = layers_used(old, old_indexes), layers_used(new, new_indexes)
-    changed = set()
-    cells = {}
-
-    for old_cell in old.each_cell():
-        new_cell = new.cell(old_cell.name)
-        if new_cell is None:
-            continue
-        shape_layers = {key for key in keys
-                        if not same_shapes(old_cell, old_indexes.get(key), new_cell, new_indexes.get(key))}
-
-        # An instance moved, added or removed counts against every layer
-        # that its cell uses, in either file.
-        old_placements, new_placements = placements(old, old_cell), placements(new, new_cell)
-        gone, added = old_placements - new_placements, new_placements - old_placements
-        moved = Counter()
-        for key, count in (gone + added).items():
-            moved[key[0]] += count
-        for name in moved:
-            changed |= old_used.get(name, set()) | new_used.get(name, set())
-        changed |= shape_layers
-        if shape_layers or moved:
-            cells[old_cell.name] = (shape_layers, sum(gone.values()), sum(added.values()), moved)
-    return changed, keys, cells
+    processor = db.TilingProcessor()
+    processor.dbu = old.dbu
+    processor.threads = threads
+    processor.tile_size(TILE_UM, TILE_UM)
+    results = {}
+    for number, key in enumerate(keys):
+        processor.input(f"old{number}", flat_input(old, old_top, old_indexes.get(key)))
+        processor.input(f"new{number}", flat_input(new, new_top, new_indexes.get(key)))
+        results[key] = db.Region()
+        processor.output(f"xor{number}", results[key])
+        processor.queue(f"_output(xor{number}, old{number} ^ new{number})")
+    processor.execute("mask compare")
+    return {key: region.merged() for key, region in results.items()}
 
 
-def layer_label(key, names, markers):
-    if key in markers:
-        return markers[key]
-    layer, purpose = names.get(key, ("", ""))
-    return f"{layer} {purpose}".strip() or f"{key[0]}/{key[1]}"
-
-
-def parse_markers(values):
-    markers = {}
-    for value in values:
-        found = re.fullmatch(r"(\d+)/(\d+)=(\S+)", value)
-        if not found:
-            raise CompareError(f"cannot read the marker '{value}' (layer/datatype=NAME)")
-        markers[(int(found.group(1)), int(found.group(2)))] = found.group(3)
-    return markers
+def um_box(box, dbu):
+    return box.to_dtype(dbu).to_s()
 
 
 def main():
@@ -206,106 +226,152 @@ def main():
                         help="KLayout technology of the kit, whose layer properties name the layers")
     parser.add_argument("--marker", action="append", default=[], metavar="LAYER/DATATYPE=NAME",
                         help="a marker layer of the flow that the kit's map does not name")
+    parser.add_argument("--hold", action="append", default=[], metavar="LAYER,...",
+                        help="layers that must not change, such as the upper metals of a change held below them")
+    parser.add_argument("--top", help="top cell, if a file holds more than one")
+    parser.add_argument("--threads", type=int, default=4, help="threads of the XOR")
     args = parser.parse_args()
 
     print(f"mask compare: {args.old} against {args.new}")
     try:
         if not args.tech:
             raise CompareError("no technology given (--tech) and FLOW_HOME is not set")
+        if args.threads < 1:
+            raise CompareError(f"--threads must be 1 or more, not {args.threads}")
         names = kit_layers(args.tech)
         markers = parse_markers(args.marker)
-        old, new = read_layout(args.old), read_layout(args.new)
+        held = parse_held(args.hold, {layer for layer, _ in names.values()} | set(markers.values()))
+        old, old_top = read_layout(args.old, args.top)
+        new, new_top = read_layout(args.new, args.top)
         if old.dbu != new.dbu:
             raise CompareError(f"database units differ: {old.dbu:g} um against {new.dbu:g} um")
-        old_tops = sorted(cell.name for cell in old.top_cells())
-        new_tops = sorted(cell.name for cell in new.top_cells())
-        if old_tops != new_tops:
-            raise CompareError(f"top cells differ: {' '.join(old_tops)} against {' '.join(new_tops)}")
-        changed, keys, cells = compare(old, new)
+        if old_top.name != new_top.name:
+            raise CompareError(f"top cells differ: {old_top.name} against {new_top.name}")
+        old_counts = flat_counts(old, old_top, layer_indexes(old))
+        new_counts = flat_counts(new, new_top, layer_indexes(new))
+        for path, top, counts in ((args.old, old_top, old_counts), (args.new, new_top, new_counts)):
+            if not any(shapes for shapes, _ in counts.values()):
+                raise CompareError(f"top cell {top.name} of {path} holds no shapes")
+        keys = sorted(set(old_counts) | set(new_counts))
+
+        # Layers
+        rows = []
+        for key in keys:
+            if key in markers:
+                layer, purpose, kind = markers[key], "", "marker"
+            elif key in names:
+                layer, purpose = names[key]
+                kind = layer_class(layer)
+                if kind is None:
+                    raise CompareError(f"layer {key[0]}/{key[1]} ({layer}) is in none of the classes")
+            else:
+                raise CompareError(f"layer {key[0]}/{key[1]} is not in the kit's map (a flow's marker is "
+                                   f"named with --marker)")
+            rows.append((key, layer, purpose, kind))
+
+        start = time.monotonic()
+        xors = xor_layers(old, old_top, new, new_top, keys, args.threads)
+        seconds = time.monotonic() - start
     except CompareError as error:
-        print(f"FAIL: {error}")
-        return 1
+        print(f"ERROR: {error}")
+        return 2
 
-    # Cells
-    new_cells = sum(1 for cell in new.each_cell() if old.cell(cell.name) is None)
-    gone_cells = sum(1 for cell in old.each_cell() if new.cell(cell.name) is None)
-    print(f"top cell {' '.join(old_tops)}, {old.cells()} cells against {new.cells()} "
-          f"({new_cells} new, {gone_cells} gone)")
-    for name, (shape_layers, gone, added, moved) in sorted(cells.items()):
-        parts = []
-        if shape_layers:
-            layers = ", ".join(layer_label(key, names, markers) for key in sorted(shape_layers))
-            parts.append(f"shapes differ on {layers}")
-        if moved:
-            shown = ", ".join(f"{child} {count}" for child, count in moved.most_common(3))
-            more = ", ..." if len(moved) > 3 else ""
-            parts.append(f"{gone} instance{'' if gone == 1 else 's'} gone and {added} new ({shown}{more})")
-        print(f"cell {name}: {'; '.join(parts)}")
+    dbu = old.dbu
+    die = old_top.dbbox() + new_top.dbbox()
+    tiles = math.ceil(die.width() / TILE_UM) * math.ceil(die.height() / TILE_UM)
+    print(f"top cell {old_top.name}, {old.cells()} cells against {new.cells()}, grid {dbu * 1000:g} nm, "
+          f"extent {die}")
+    print(f"XOR of {len(keys)} layers in {tiles} tiles of {TILE_UM:g} um on {args.threads} threads: {seconds:.0f} s")
     print()
-
-    # Layers
-    rows = []
-    unclassified = []
-    for key in sorted(keys):
-        if key in markers:
-            layer, purpose, kind = markers[key], "", "marker"
-        elif key in names:
-            layer, purpose = names[key]
-            kind = layer_class(layer)
-        else:
-            layer, purpose, kind = "", "", None
-        if kind is None:
-            unclassified.append(f"{key[0]}/{key[1]}" + (f" ({layer})" if layer else ""))
-        rows.append((key, layer, purpose, kind))
 
     drawn = {layer for layer, purpose in names.values() if purpose == "drawing"}
     first_number = {}
     for key, layer, purpose, kind in rows:
         first_number.setdefault(layer, key[0])
 
-    print(f"{'layer':<18} {'gds':<8} {'class':<7} result")
-    masks, annotations, base, marker_changes = set(), set(), set(), set()
+    print(f"{'layer':<18} {'gds':<8} {'class':<7} {'old shapes':>11} {'new shapes':>11} {'xor polygons':>12} "
+          f"{'xor um2':>10}  result")
+    masks, annotations, base, marker_changes, held_changes = set(), set(), set(), set(), set()
+    changed_rows = []
+    labels = {}
     for key, layer, purpose, kind in rows:
-        label = layer_label(key, names, markers)
-        if key not in changed:
+        label = f"{layer} {purpose}".strip()
+        labels[key] = label
+        xor = xors[key]
+        area = xor.area() * dbu * dbu
+        if xor.is_empty():
             result = "equal"
-        elif kind == "marker":
-            result = "changed, no mask"
-            marker_changes.add(layer)
-        elif purpose in ANNOTATIONS or (purpose == "pin" and layer not in drawn):
-            result = "changed, no mask"
-            annotations.add(f"{layer} {purpose}")
         else:
-            result = "changed"
-            if kind is not None:
+            changed_rows.append((key, label, xor, area))
+            if kind == "marker":
+                result = "changed, no mask"
+                marker_changes.add(layer)
+            elif purpose in ANNOTATIONS or (purpose == "pin" and layer not in drawn):
+                result = "changed, no mask"
+                annotations.add(label)
+            else:
+                result = "changed"
                 masks.add(layer)
-        if key in changed and kind == "base":
-            base.add(layer)
-        print(f"{label:<18} {key[0]}/{key[1]:<{7 - len(str(key[0]))}} {kind or '-':<7} {result}")
+            if kind == "base":
+                base.add(layer)
+            if layer in held:
+                held_changes.add(layer)
+        gds = f"{key[0]}/{key[1]}"
+        print(f"{label:<18} {gds:<8} {kind:<7} {old_counts.get(key, (0, 0))[0]:>11} "
+              f"{new_counts.get(key, (0, 0))[0]:>11} {xor.count():>12} {area:>10.4f}  {result}")
     print()
+
+    # Differences
+    for key, label, xor, area in changed_rows:
+        boxes = heapq.nsmallest(BOXES_SHOWN, (polygon.bbox() for polygon in xor.each()),
+                                key=lambda box: (box.left, box.bottom))
+        shown = " ".join(um_box(box, dbu) for box in boxes)
+        more = f" and {xor.count() - BOXES_SHOWN} more" if xor.count() > BOXES_SHOWN else ""
+        polygons = f"{xor.count()} polygon{'' if xor.count() == 1 else 's'}"
+        print(f"{label} {key[0]}/{key[1]}: {polygons}, {area:.4f} um2 within {um_box(xor.bbox(), dbu)}, "
+              f"first {shown}{more}")
+    if changed_rows:
+        print()
+
+    # Texts
+    # Texts are counted but not compared, since they make no mask.
+    text_rows = [f"{label} {key[0]}/{key[1]} {old_counts.get(key, (0, 0))[1]} against "
+                 f"{new_counts.get(key, (0, 0))[1]}"
+                 for key, label in labels.items() if old_counts.get(key, (0, 0))[1] or new_counts.get(key, (0, 0))[1]]
+    if text_rows:
+        print(f"texts, not compared: {', '.join(text_rows)}")
 
     # Summary
     ordered = sorted(masks, key=lambda layer: stack_order(layer, first_number[layer]))
-    print(f"masks to remake ({len(ordered)}): {' '.join(ordered) if ordered else 'none'}")
     print(f"first metal M1: {'changed' if FIRST_METAL in masks else 'equal'}")
     base = sorted(base, key=lambda layer: first_number[layer])
     print(f"base layers: {'changed (' + ' '.join(base) + ')' if base else 'equal'}")
+    held_changes = [layer for layer in held if layer in held_changes]
+    if held:
+        print(f"held layers ({' '.join(held)}): "
+              f"{'changed (' + ' '.join(held_changes) + ')' if held_changes else 'equal'}")
     if annotations:
         print(f"annotation changed, no mask: {' '.join(sorted(annotations))}")
     if marker_changes:
         print(f"markers changed, no mask: {' '.join(sorted(marker_changes))}")
     failures = []
-    if unclassified:
-        failures.append(f"layers the kit's map does not classify: {' '.join(unclassified)}")
     if base:
-        failures.append("base layers changed, so this is no metal-only change")
+        failures.append(f"base layers changed ({' '.join(base)}), so this is no metal-only change")
+    if held_changes:
+        failures.append(f"held layers changed: {' '.join(held_changes)}")
     for failure in failures:
         print(f"FAIL: {failure}")
-    if failures:
-        return 1
-    print("PASS: no base layer changed")
-    return 0
+    if not failures:
+        print("PASS: no base layer changed" + (", and no held layer" if held else ""))
+    print(f"masks to remake ({len(ordered)}): {' '.join(ordered) if ordered else 'none'}")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # A crash must not read as the failing verdict, which also exits 1.
+    try:
+        sys.exit(main())
+    except Exception as error:
+        traceback.print_exc()
+        print(f"ERROR: {type(error).__name__}: {error}")
+        sys.exit(2)
