@@ -305,7 +305,8 @@ GRADE_R14_TOP_SIGNOFF := $(SIGNOFF) run signoff/dqc_top_g1200_r14.toml -D build=
 signoff-grade-r14-top: grade-r14-top
 	$(GRADE_R14_TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-.PHONY: checks-grade-r14-top checks-grade-r14-flat check-grade-r14-views check-grade-r14-masks check-grade-r14-masks-trial
+.PHONY: checks-grade-r14-top checks-grade-r14-flat check-grade-r14-views check-grade-r14-masks check-grade-r14-masks-trial \
+  check-grade-r14-masks-trial-m5
 checks-grade-r14-top: grade-r14-top
 	$(call grade_make,checks-r14-top)
 
@@ -321,7 +322,10 @@ check-grade-r14-masks: grade-r14-top
 check-grade-r14-masks-trial: grade-r13-top
 	$(call grade_make,check-r14-masks-trial)
 
-SIGNOFF_CHAINS += release14_g1200
+check-grade-r14-masks-trial-m5: grade-r13-top
+	$(call grade_make,check-r14-masks-trial-m5)
+
+EARLIER_CHAINS += release14_g1200
 SIGNOFF_CHAIN_release14_g1200 := grade-r14-top signoff-grade-r13-lane signoff-grade-r14-top checks-grade-r14-top checks-grade-r14-flat \
   check-grade-r14-views check-grade-r14-masks
 
@@ -330,3 +334,67 @@ SIGNOFF_CHAIN_release14_g1200 := grade-r14-top signoff-grade-r13-lane signoff-gr
 ci-function-grade-r14: $(GRADE_R14_SRC)/.applied
 	$(GRADE_R14_TOP_SIGNOFF) --only $(FUNCTION_CHECKS) --out $(GRADE_BUILD)/r14/signoff/top_function -j $(THREADS)
 CI_TARGETS += ci-function-grade-r14
+
+# Release 1.4, kept as it was
+# Release 1.4.1 starts from release 1.3's tops again and reads release 1.4's
+# sources, reference netlists and edit lists, and release 1.4 must stay as
+# released, so both grades' release 1.4 tops, views and reference netlists
+# must equal those of the build that release 1.4's sign-off read, whose
+# digests runs/release-1.4.sha256 keeps.
+KEPT14_DIGESTS := runs/release-1.4.sha256
+kept14_level = $(addprefix $(1)r14/dqc_top/,synth/dqc_top.v difference.tcl change.def change.v \
+  $(foreach corner,SS TT FF,change.$(corner).spef) \
+  $(addprefix views/dqc_top.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef)))
+kept14_gds = $(addprefix $(1)r14/dqc_top/,dqc_top.gds views/dqc_top.gds)
+KEPT14_FILES := $(call kept14_level,) $(call kept14_level,$(GRADE_NAME)/)
+KEPT14_GDS := $(call kept14_gds,) $(call kept14_gds,$(GRADE_NAME)/)
+kept14_digests = (cd $(BUILD) && sha256sum $(KEPT14_FILES) && python3 $(CURDIR)/scripts/gds_digest.py $(KEPT14_GDS))
+
+.PHONY: check-kept14 kept14-digests
+check-kept14:
+	@test -r $(KEPT14_DIGESTS) || { echo "check-kept14: $(KEPT14_DIGESTS) is missing"; exit 1; }
+	@$(kept14_digests) > $(BUILD)/kept14.sha256
+	@grep -v '^#' $(KEPT14_DIGESTS) | diff - $(BUILD)/kept14.sha256 > $(BUILD)/kept14.diff || { \
+	  echo "check-kept14: these files differ from release 1.4's:"; grep '^>' $(BUILD)/kept14.diff | cut -c3-; exit 1; }
+	@echo "check-kept14: $$(wc -l < $(BUILD)/kept14.sha256) files of both grades' release 1.4 tops and views equal release 1.4's"
+
+# The digests file itself, written from the build that release 1.4's
+# sign-off read
+kept14-digests:
+	{ echo "# generated-by: make kept14-digests (flow/g1200.mk), from the build of release 1.4 that its sign-off read"; \
+	  $(kept14_digests); } > $(KEPT14_DIGESTS)
+
+SIGNOFF_STEPS += r14-top grade-r14-top check-kept14 r141-top grade-r141-top
+
+# Release 1.4.1 of the grade
+# Release 1.4's change in M2 to M4 and V1 to V3, on the grade's release 1.3
+# top, by the grade's make (flow/r141.mk).
+.PHONY: grade-r141-top signoff-grade-r141-top checks-grade-r141-top checks-grade-r141-flat check-grade-r141-views \
+  check-grade-r141-masks check-grade-r141-stage-trial
+grade-r141-top: grade-r14-top
+	$(call grade_make,r141-top)
+
+GRADE_R141_TOP_SIGNOFF := $(SIGNOFF) run signoff/dqc_top_g1200_r141.toml -D build=$(BUILD)
+
+signoff-grade-r141-top: grade-r141-top
+	$(GRADE_R141_TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+checks-grade-r141-top: grade-r141-top
+	$(call grade_make,checks-r141-top)
+
+checks-grade-r141-flat: grade-r141-top
+	$(call grade_make,checks-r141-flat)
+
+check-grade-r141-views: grade-r141-top
+	$(call grade_make,check-r141-views)
+
+check-grade-r141-masks: grade-r141-top
+	$(call grade_make,check-r141-masks)
+
+check-grade-r141-stage-trial: grade-r141-top
+	$(call grade_make,check-r141-stage-trial)
+
+SIGNOFF_CHAINS += release141_g1200 release141_g1200_checks
+SIGNOFF_CHAIN_release141_g1200 := signoff-grade-r141-top
+SIGNOFF_CHAIN_release141_g1200_checks := checks-grade-r141-top checks-grade-r141-flat check-grade-r141-views \
+  check-grade-r141-masks check-grade-r141-stage-trial

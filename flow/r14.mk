@@ -191,10 +191,11 @@ signoff-r14-top: r14-top
 	$(R14_TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Release 1.3's lane is signed off first, since the top's sign-off reads
-# its verdict.
-SIGNOFF_CHAINS += release14
+# its verdict. Release 1.4's sign-off stands in its record, and make
+# signoff-earlier runs it again.
+EARLIER_CHAINS += release14
 SIGNOFF_CHAIN_release14 := r14-top signoff-r13-lane signoff-r14-top checks-r14-top checks-r14-flat check-r14-views \
-  check-r14-masks check-r14-masks-trial
+  check-r14-masks check-r14-masks-trial check-r14-masks-trial-m5
 
 # CI: release 1.4's function checks of the top
 .PHONY: ci-function-r14

@@ -57,6 +57,11 @@ $(R141_TOP)/change.def: $(R141_TOP)/merge.inputs
 	  --tech $(TECH_LEF) --record $(R141_TOP)/merge.json | tee $(R141_TOP)/check.rpt
 	mv -f $(R141_TOP)/change.part.def $@
 
+# The route plan as built, as a table for the run record
+$(R141_TOP)/route_plan.rst: $(R141_TOP)/change.def
+	python3 flow/r141/branches.py report $(R141_START).def $(R141_TOP)/change.def --plan $(R141_TOP)/plan.json \
+	  --record $(R141_TOP)/merge.json --tech $(TECH_LEF) -o $@
+
 # The merged layout read back: rules, wiring, parasitics and timing
 R141_REPAIR = HOLD_MARGIN=$(if $(GRADE),9,5) DATA_SLEW_LIMIT=150 CLOCK_SLEW_LIMIT=75
 
@@ -114,7 +119,8 @@ $(foreach corner,$(VIEW_CORNERS), \
 R141_TOP_VIEW_FILES := $(addprefix $(R141_TOP_VIEWS)/dqc_top.,gds lef v $(foreach corner,$(VIEW_CORNERS),$(corner).lib $(corner).spef))
 
 .PHONY: r141-top
-r141-top: $(R14_TOP)/synth/dqc_top.v $(R141_TOP)/change.odb $(R141_TOP)/dqc_top.gds $(R141_TOP_VIEW_FILES)
+r141-top: $(R14_TOP)/synth/dqc_top.v $(R141_TOP)/change.odb $(R141_TOP)/dqc_top.gds $(R141_TOP_VIEW_FILES) \
+  $(R141_TOP)/route_plan.rst
 
 # Own checks of release 1.4.1, as of release 1.4
 .PHONY: checks-r141-top checks-r141-flat check-r141-views check-r141-masks check-r141-stage-trial

@@ -359,7 +359,7 @@ def read_edits(path):
                 key = (words[1], words[2], words[3])
                 if state.get(key) == "joined":
                     state[key] = "gone"
-                elif state.get(key) in (None, "cut"):
+                elif state.get(key) in (None, "cut", "kept"):
                     state[key] = "cut"
                     geometry[key].append((words[4], tuple(int(v) for v in words[5:9])))
             elif kind == "join":
@@ -563,6 +563,8 @@ def plan(args):
             for p_inst, p_pin, layer, rect in pins.get(net_name, []):
                 if (p_inst, p_pin) == (inst, pin):
                     points.append((rect[0], rect[1]))
+    if not points:
+        raise PlanError("the edits join no pin, so there is nothing to route")
     margin = int(args.margin * 1000)
     window = (min(x for x, _ in points) - margin, min(y for _, y in points) - margin,
               max(x for x, _ in points) + margin, max(y for _, y in points) + margin)
@@ -770,6 +772,99 @@ def check(args):
     return 1 if faults else 0
 
 
+def read_tracks(path):
+    """Route layers' track centres: layer -> (direction, sorted coordinates)."""
+    tracks = collections.defaultdict(set)
+    with open(path) as file:
+        for line in file:
+            if line.startswith("NETS "):
+                break
+            words = line.split()
+            if words[:1] == ["TRACKS"] and words[-2] in ROUTE_LAYERS:
+                start, count, step = int(words[2]), int(words[4]), int(words[6])
+                tracks[(words[-2], words[1])].update(start + step * index for index in range(count))
+    # M2 and M4 run across, M3 along
+    return {"M2": ("Y", sorted(tracks[("M2", "Y")])), "M3": ("X", sorted(tracks[("M3", "X")])),
+            "M4": ("Y", sorted(tracks[("M4", "Y")]))}
+
+
+def report(args):
+    """The route plan as tables: every net of the change with its pins, the
+    free tracks on M2 to M4 across the box from its new pins to what they
+    join, its new branch, dead branch and upper stub."""
+    widths, vias, _ = read_tech(args.tech)
+    with open(args.plan) as file:
+        scratch = json.load(file)
+    with open(args.record) as file:
+        record = json.load(file)
+    start, _, _, _, _ = read_nets(args.start, widths, vias)
+    final, _, _, _, _ = read_nets(args.final, widths, vias)
+    start_names = {unescape(name): name for name in start}
+    final_names = {unescape(name): name for name in final}
+    tracks = read_tracks(args.start)
+    blocked = collections.defaultdict(list)
+    for layer, *rect in scratch["obstructions"]:
+        if layer in ROUTE_LAYERS:
+            blocked[layer].append(rect)
+
+    def free_tracks(box, layer):
+        direction, centres = tracks[layer]
+        half = widths[layer] // 2
+        count = total = 0
+        low, high = (box[1], box[3]) if direction == "Y" else (box[0], box[2])
+        for centre in centres:
+            if not low <= centre <= high:
+                continue
+            total += 1
+            lane = (box[0], centre - half, box[2], centre + half) if direction == "Y" else \
+                (centre - half, box[1], centre + half, box[3])
+            if not any(touches(lane, rect) for rect in blocked[layer]):
+                count += 1
+        return f"{count}/{total}"
+
+    def layers_of(shapes):
+        return " ".join(sorted({layer for shape in shapes for layer, _ in shape.rects
+                                if not layer.startswith("V") or layer in ("V1",)} - {"V1"},
+                               key=lambda name: (name[0], int(name[1:]) if name[1:].isdigit() else 0))) or "-"
+
+    rows = []
+    for net_name in sorted(set(scratch["routes"]) | set(scratch["dead"])):
+        released = start[start_names[net_name]]["shapes"] if net_name in start_names else []
+        after = final[final_names[net_name]]["shapes"]
+        before_texts = collections.Counter(shape.text for shape in released)
+        after_texts = collections.Counter(shape.text for shape in after)
+        new = [parse_element(text, widths, vias) for text in after_texts - before_texts]
+        gone = [parse_element(text, widths, vias) for text in before_texts - after_texts]
+        length = sum(max(rect[2] - rect[0], rect[3] - rect[1]) - widths[shape.layer]
+                     for shape in new if shape.kind == "segment" for _, rect in shape.rects[:1])
+        route = scratch["routes"].get(net_name)
+        kind = "new" if route and route["net"] == net_name else ("joined" if route else "")
+        if scratch["dead"].get(net_name):
+            kind = (kind + " and cut").strip() if kind else "cut"
+        pins = ", ".join(f"{inst}/{pin}" for inst, pin in route["pins"]) if route else "-"
+        joins = route.get("joins", "-") if route else "-"
+        boxes = [shape.rects[0][1] for shape in new]
+        if boxes:
+            box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+            free = " ".join(f"{layer} {free_tracks(box, layer)}" for layer in ROUTE_LAYERS)
+        else:
+            free = "-"
+        rows.append((net_name, kind, pins, layers_of(released), joins, f"{length / 1000:.1f}", free,
+                     layers_of(gone) if gone else "-", str(len(scratch.get("upper_stubs", {}).get(net_name, []))) or "0"))
+    headers = ("Net", "Kind", "New pins", "Released layers", "Joins", "New wire (um)", "Free tracks across its box",
+               "Layers cut", "Upper stub shapes")
+    widths_out = [max(len(str(row[index])) for row in rows + [headers]) for index in range(len(headers))]
+    line = "  ".join("=" * width for width in widths_out)
+    out = [f".. generated by flow/r141/branches.py report from {args.plan}", "", line,
+           "  ".join(header.ljust(width) for header, width in zip(headers, widths_out)), line]
+    for row in rows:
+        out.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths_out)).rstrip())
+    out.append(line)
+    with open(args.output, "w") as file:
+        file.write("\n".join(out) + "\n")
+    print(f"report: {len(rows)} nets of the change in {args.output}")
+
+
 def nets(args):
     with open(args.plan) as file:
         scratch = json.load(file)
@@ -837,6 +932,13 @@ def main():
     five.add_argument("--net", required=True)
     five.add_argument("--tech", required=True)
     five.add_argument("-o", "--output", required=True)
+    six = commands.add_parser("report", help="the route plan as a table, after the merge")
+    six.add_argument("start")
+    six.add_argument("final")
+    six.add_argument("--plan", required=True)
+    six.add_argument("--record", required=True)
+    six.add_argument("--tech", required=True)
+    six.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     try:
         if args.command == "plan":
@@ -847,6 +949,8 @@ def main():
             nets(args)
         elif args.command == "trial":
             trial(args)
+        elif args.command == "report":
+            report(args)
         else:
             sys.exit(check(args))
     except (PlanError, OSError, StopIteration, KeyError, ValueError) as error:
