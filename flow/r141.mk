@@ -148,12 +148,14 @@ check-r141-views: r141-top
 	python3 scripts/lef_compare.py $(R13_TOP_VIEWS)/dqc_top.lef $(R141_TOP_VIEWS)/dqc_top.lef
 
 # Masks: M1 and everything from V4 up must equal release 1.3's drawn
-# geometry, so the comparison holds them.
+# geometry, so the comparison holds them, and the six layers that change
+# must change only inside the change's window.
 R141_HELD_MASKS := M1,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
 
 check-r141-masks: $(R13_TOP)/dqc_top.gds $(R141_TOP)/dqc_top.gds
 	@mkdir -p $(R141)/masks
 	$(MASK_COMPARE) --hold $(R141_HELD_MASKS) $(R13_TOP)/dqc_top.gds $(R141_TOP)/dqc_top.gds | tee $(R141)/masks/masks.rpt
+	python3 flow/r141/branches.py inside $(R141)/masks/masks.rpt --plan $(R141_TOP)/plan.json
 
 # Trial: one joined net drawn whole again, as release 1.4's router drew it;
 # the stage's comparison must fail on its released shapes.
@@ -182,3 +184,6 @@ SIGNOFF_CHAINS += release141 release141_checks
 SIGNOFF_CHAIN_release141 := signoff-r141-top
 SIGNOFF_CHAIN_release141_checks := checks-r141-top checks-r141-flat check-r141-views check-r141-masks check-r141-stage-trial
 endif
+
+# Pictures of each top near the change
+include flow/r141/picture.mk

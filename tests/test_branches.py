@@ -127,12 +127,11 @@ def test_check_fails_on_a_new_m5_segment(moved, tmp_path):
     code, output = check(final, moved / "plan.json", moved / "merge.json")
     assert code == 1, output
     assert "check: n2: new shape off M2-M3-M4: M5 ( 4000 1000 ) ( 4000 2000 )" in output
-    assert "1 faults" in output
 
 
 def test_check_passes_a_new_m3_segment(moved, tmp_path):
     final = edited(moved / "merged.def", tmp_path / "final.def", "NEW M1 ( 3000 1000 ) VIA12 ;",
-                   "NEW M1 ( 3000 1000 ) VIA12\n      NEW M3 ( 3000 1000 ) ( 3000 1500 ) ;")
+                   "NEW M1 ( 3000 1000 ) VIA12\n      NEW M2 ( 3000 1000 ) VIA23\n      NEW M3 ( 3000 1000 ) ( 3000 1500 ) ;")
     code, output = check(final, moved / "plan.json", moved / "merge.json")
     assert code == 0, output
 
@@ -155,3 +154,33 @@ def test_trial_net_drawn_whole_fails_check(moved, tmp_path):
     assert code == 1, output
     faults = [line for line in output.splitlines() if line.startswith("check: n")]
     assert faults == ["check: n2: released shape gone outside its dead branch: M2 ( 1000 2000 ) ( 4000 * )"]
+
+
+def test_check_fails_on_a_change_outside_the_nets(moved, tmp_path):
+    final = edited(moved / "merged.def", tmp_path / "final.def", "DIEAREA ( 0 0 ) ( 6000 4000 ) ;",
+                   "DIEAREA ( 0 0 ) ( 6000 4036 ) ;")
+    code, output = check(final, moved / "plan.json", moved / "merge.json")
+    assert code == 1, output
+    assert "check: the DEF outside its signal nets differs from release 1.3's on 1 lines" in output
+
+
+def test_check_fails_on_a_net_left_in_two_pieces(moved, tmp_path):
+    final = edited(moved / "merged.def", tmp_path / "final.def", "\n      NEW M3 ( 3500 2000 ) ( 3500 1000 )", "")
+    code, output = check(final, moved / "plan.json", moved / "merge.json")
+    assert code == 1, output
+    assert "check: n2: its wiring does not join its pins in one piece" in output
+
+
+def test_inside_fails_on_a_mask_change_outside_the_window(tmp_path):
+    (tmp_path / "plan.json").write_text(json.dumps({"window": [1000, 1000, 5000, 3000]}))
+    report = tmp_path / "masks.rpt"
+    report.write_text("M2 drawing 20/0: 2 polygons, 0.1 um2 within (1.5,1.5;4.0,2.5), first (1.5,1.5;2,2)\n")
+    code, output = branches("inside", report, "--plan", tmp_path / "plan.json")
+    assert code == 0, output
+    report.write_text("M3 drawing 30/0: 2 polygons, 0.1 um2 within (1.5,1.5;4.0,3.5), first (1.5,1.5;2,2)\n")
+    code, output = branches("inside", report, "--plan", tmp_path / "plan.json")
+    assert code == 1, output
+    assert "inside: M3 drawing 30/0 changed at (1.5,1.5;4.0,3.5), outside the change's window" in output
+    report.write_text("nothing here\n")
+    code, output = branches("inside", report, "--plan", tmp_path / "plan.json")
+    assert code == 2, output

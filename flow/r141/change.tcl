@@ -85,6 +85,18 @@ foreach corner $scene_corners {
 }
 set before [leaf_arrivals]
 
+# Hold at FF over the whole design, against which the change is judged
+proc low_hold {} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -scenes $::env(FAST_CORNER) -slack_max $::env(HOLD_MARGIN) \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    dict set ends [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  }
+  return $ends
+}
+set hold_before [low_hold]
+set worst_before [sta::worst_slack -min]
+
 # After: the merged layout's own
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {SS TT FF} {
@@ -94,6 +106,21 @@ foreach corner $scene_corners {
   read_spef -corner $corner $out.$corner.spef
 }
 set after [leaf_arrivals]
+
+# An endpoint below the hold margin that the change made more than 0.5 ps
+# worse is a miss: nothing here can repair it.
+set hold_after [low_hold]
+set hold_misses 0
+dict for {pin slack} $hold_after {
+  if {![dict exists $hold_before $pin] || $slack < [dict get $hold_before $pin] - 0.5} {
+    set then [expr {[dict exists $hold_before $pin] ? [format %.1f [dict get $hold_before $pin]] : "over the margin"}]
+    puts [format "change: hold at %s of %s went from %s to %.1f ps, under the %.1f-ps margin" \
+      $env(FAST_CORNER) $pin $then $slack $env(HOLD_MARGIN)]
+    incr hold_misses
+  }
+}
+puts [format "change: worst hold at %s %.1f ps with release 1.3's parasitics, %.1f ps with the change's; %d endpoints under the margin, %d of them made worse" \
+  $env(FAST_CORNER) $worst_before [sta::worst_slack -min] [dict size $hold_after] $hold_misses]
 set leaf_slew 0
 foreach pin $leaf_pins {
   set leaf_slew [expr {max($leaf_slew, [get_property [sta_pin $pin] slew_max])}]
@@ -129,6 +156,7 @@ foreach net_name $env(CHANGED_NETS) {
     }
   }
 }
+incr misses $hold_misses
 if {$misses} {
   error "change: $misses misses of hold, setup or slew on the change"
 }
