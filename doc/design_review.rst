@@ -725,3 +725,137 @@ findings marked fixed.
      - The plan names the first signs (the script's report, the leaf's
        slew) and the fallback's frozen table.
      - plan text
+
+Release 1.4.1
+-------------
+
+Release 1.4.1's plan (Crewel-DQC plan, section Release 1.4.1: the same
+change in six masks) carried two corrections from a review of the change
+before work began (rows 73 and 74). An engineer with no part in release
+1.4.1, given the requirements, the plan, the interface and the locked
+limits, then worked cases through the section, with nothing run (rows 75
+to 84). That review came after the stage had been written and run on the
+development build, and before the clean run that signs the release off;
+the plan, the interface notes, the stage and its checks were changed for
+the findings marked fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 73
+     - M1 under sign-off's frozen ``layers`` fails on every new V1 via: the
+       check files a VIA12 under M1, V1 and M2, so the new VIA12s on the
+       spares and the tie-high cell, and the one gone from the tie-low
+       cell, read as M1 changes although their landings lie inside the
+       pins.
+     - serious
+     - ``layers`` holds M5 to M9 and V4 to V8; M1 is held by the mask
+       comparison of drawn geometry, which fails on any M1 difference.
+     - frozen check of both release 1.4.1 tops (14 items, 0 changes);
+       ``check-r141-masks`` of both grades (M1 equal); the comparison's
+       trials with a moved cell and a moved M5 wire
+   * - 74
+     - A router that routes a touched net again redraws it whole, on M2 to
+       M4, so released nets that the change joins or cuts (the pclk leaf,
+       ``scan_en``, REACHED's output, the tie nets, the revision bit) lose
+       their M5 to M7 wiring, and the leaf's port registers see another
+       clock arrival.
+     - serious
+     - Only the new branches are routed, on their own, and merged into
+       release 1.3's DEF; the dead branches are cut out; every other shape
+       keeps its name. The stage fails on any other difference.
+     - the stage's net-by-net comparison, and its trial with ``net9123``
+       drawn whole (``check-r141-stage-trial``); sign-off's ``layers`` and
+       ``nets_rerouted`` goal; the leaf arrivals before and after
+   * - 75
+     - The plan read as if the dead branch were found before the join, so
+       a two-pin net that is both cut and joined (``_17016_`` at 1.2 GHz,
+       the revision bit) would lose all its wire.
+     - serious
+     - Fixed in the text: the join is picked first, among segments still
+       reached from the remaining pins, and held while the dead branch is
+       found. The stage already worked so.
+     - the route plan report (``_17016_`` joins its M3 at 3.8 um and keeps
+       its wire to the driver); the branch tool's tests
+   * - 76
+     - A dead stub kept on M5 could float if both its legs on M2 to M4 were
+       cut.
+     - moderate
+     - The upper wire is held like a pin, so the leg from the live part up
+       to it stays. The stage's comparison now also fails any changed net
+       whose wiring does not join its pins in one piece.
+     - ``branches.py check`` on both tops; its test with a net left in two
+       pieces
+   * - 77
+     - Hold was judged only on the change's endpoints; the leaf's port
+       registers and the released nets beside the new wire were not.
+     - moderate
+     - The stage now reads hold at FF over every endpoint, with release
+       1.3's parasitics and with its own, and fails on any endpoint under
+       the grade's margin that the change made more than 0.5 ps worse.
+     - the stage at both grades (worst hold at FF unchanged, 13.0 and
+       8.9 ps); sign-off's hold and the 1.2 GHz goal
+   * - 78
+     - The integration notes did not say which mask set to order, and
+       ``ID`` cannot tell release 1.4 from 1.4.1.
+     - serious
+     - Fixed: order release 1.4.1's six masks on release 1.3's base and M1,
+       withdraw release 1.4's set, use 1.4.1's views; the mask set ordered
+       is the record of which release is on the chip.
+     - Crewel-DQC integration notes, Release 1.4.1
+   * - 79
+     - The mask comparison does not show where the six free layers change,
+       and compares no labels.
+     - moderate
+     - ``check-r141-masks`` now fails unless every changed layer changes
+       only inside the change's window. Labels make no mask and stay
+       uncompared (listed in the release notes); ``--hold`` covers every
+       datatype of a held layer; the lanes are release 1.3's by digest.
+     - ``branches.py inside`` on both tops and its test; ``check-kept13``
+   * - 80
+     - The stage's comparison might miss power nets, connectivity and via
+       definitions.
+     - moderate
+     - It now also fails if anything outside the signal nets (cells, fill,
+       pins, tracks, supply wiring, via definitions) differs from release
+       1.3's, line for line, and checks each changed net is one piece.
+     - the branch tool's tests, one for each kind of fault
+   * - 81
+     - The ``nets_rerouted`` goal is a count, and a count cannot tell an
+       outside net from an uncounted change net.
+     - minor
+     - The stage's comparison fails on any net outside the change by name;
+       the goal caps the count at the change's own (31 and 38), listed net
+       by net in the route plan.
+     - the stage's comparison; the goal at sign-off
+   * - 82
+     - The text said that the revision cells make M1 a changed mask in any
+       case, and did not say how revision bit 0 is drawn.
+     - minor
+     - Fixed: bit 0 is one of the edits, drawn as a VIA12 and a branch from
+       the tie-high cell, with the tie-low cell's VIA12 cut out; release
+       1.4's Masks text corrected.
+     - sign-off's ``equiv`` and ``rtl`` (``ID`` as the RTL gives it);
+       ``check-r141-masks`` (M1 equal)
+   * - 83
+     - Slew repair is planned before routing, and "needs none" was argued
+       for one net only.
+     - minor
+     - The stage checks slew at SS on every pin of every net of the change
+       and fails above 150 ps; one repair is planned at 1.2 GHz from that
+       check's first run.
+     - the stage at both grades
+   * - 84
+     - Free tracks are counted per net, so two branches through one box
+       count the same ones, and the window's shape was unclear.
+     - minor
+     - Stated in the plan: the window is one box around all the change's
+       pins and joins; the counts are per net, and the merged layout's
+       check shows that the branches fitted.
+     - plan text; the stage's rule check

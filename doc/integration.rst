@@ -126,6 +126,31 @@ plan describes (section What a metal-only change may touch): every metal
 and via layer may change, and no cell may be added, moved, resized or
 removed. The spare inventory of each routed level lists what is there.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4's change drawn again, in fewer masks, and it
+replaces release 1.4 before that release's masks are ordered. Function,
+registers, ``ID`` (0x44514303), firmware rules and scan are release 1.4's,
+and everything below under Release 1.4 holds for it, but the masks.
+
+- Masks. Order release 1.4.1's set at each grade: V1, M2, V2, M3, V3 and
+  M4, six masks, on release 1.3's base layers and M1, with V4 to M9 as
+  release 1.3 made them. ``make check-r141-masks`` (and
+  ``check-grade-r141-masks``) compares the drawn geometry of every layer
+  with release 1.3's and fails on any change of M1 or of V4 and above.
+- Views. The views have release 1.3's file names under
+  ``build/r141/dqc_top/views/`` (1.067 GHz) and
+  ``build/g1200/r141/dqc_top/views/`` (1.2 GHz), built by ``make r141-top``
+  and ``make grade-r141-top``; the lanes are release 1.3's. The abstract
+  equals release 1.3's (``make check-r141-views``), so the top drops into
+  the same slot.
+- Release 1.4's views and masks stay buildable, with their digests in
+  runs/release-1.4.sha256, but are not for the chip. Releases 1.4 and
+  1.4.1 read the same ``ID`` (0x44514303) and behave alike, so the
+  register cannot tell them apart: the mask set ordered is the record of
+  which is on the chip.
+
 Release 1.4
 -----------
 
@@ -141,10 +166,13 @@ order, bumps, keep-out and every placed cell, fill included.
   Firmware written for revision 2 writes 0x1 whatever it reads, and after
   an overrun it leaves ``apb_irq`` high; it must read ``ID[7:0]`` and clear
   bit 1 as well on revision 3 (Crewel-DQC interface, Results reached).
-- Masks. Only the metal and via layers from the first metal up change; the
-  list of masks to remake for each grade is in doc/release.rst and comes
-  from ``make check-r14-masks`` (and its grade twin), which also shows that
-  no base layer changed.
+- Masks. Order release 1.4.1's mask set, not release 1.4's: the same
+  change in V1, M2, V2, M3, V3 and M4 alone at each grade, against twelve
+  masks (V1 to V6, M2 to M7) for release 1.4. Both sets are remade from
+  release 1.3's base layers and M1, which stay as they are, and release
+  1.4.1 also keeps V4 to M9. The lists come from ``make check-r141-masks``
+  and ``make check-r14-masks`` (and their grade twins), which compare the
+  drawn geometry of each layer with release 1.3's (doc/release.rst).
 - Scan. The new register is a spare scan flop, stitched into the APB chain
   (bit 34) behind REACHED, with the cluster's inverter after it, so chain
   34 is one flop longer (246 rather than 245) and keeps its polarity: a bit shifted in

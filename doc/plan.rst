@@ -1375,11 +1375,11 @@ Masks
 
 A comparison of each GDS layer with release 1.3's (``make
 check-r14-masks``) lists the layers that changed, that is the masks to
-remake, and fails if a base layer changed. At both grades the list is M1,
-V1 to V6 and M2 to M7, since the router reroutes released nets beside the
-changed ones on every layer it uses. The revision cells are joined in
-the lowest metal, so the first metal and via layers are on the list in any
-case.
+remake, and fails if a base layer changed. At both grades the list is V1
+to V6 and M2 to M7, since the router reroutes released nets beside the
+changed ones on every layer it uses. (The first comparison, of each cell's
+shape and via lists, also listed M1 for the landings of new V1 vias; by
+drawn geometry M1 is unchanged, as release 1.4.1 found.)
 
 If the change cannot be made in a grade's metal layers after three
 attempts that each fix a different cause, that grade's result stays on the
@@ -1389,3 +1389,192 @@ stage, as release 1.1's were, under a configuration of its own whose
 ``[frozen]`` keeps placement, pins, pin order and outline but not the
 base layers. The difference script's report (nets found, spares taken)
 and the leaf's slew are the first signs, and both come before any edit.
+
+Release 1.4.1: the same change in six masks
+-------------------------------------------
+
+Release 1.4.1 makes release 1.4's change again, on release 1.3's routed
+top of each grade, and replaces release 1.4's mask set before that one is
+ordered. Function, ``ID`` 0x44514303, the patch, the benches and the
+interface are release 1.4's; only the layout differs. Release 1.4 stays
+buildable and signed off as it is, and its tops, views and reference
+netlists are proved by their digests (``runs/release-1.4.sha256``).
+
+Why release 1.4 took twelve masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 listed M1, V1 to V6 and M2 to M7 as changed, for 34 changed
+nets at 1.067 GHz and 38 at 1.2 GHz. Two causes lay behind it. The router
+was given every changed net to route, and it rerouted 44 and 4 released
+nets beside them to make room, on every layer up to M7 (sign-off counted
+78 and 42 nets rerouted). It also joined new pins to released nets wherever
+their wiring was nearest, which was often on M5 to M7. The old layer
+comparison then read each cell's shape and via lists, so a new V1 via
+counted as an M1 change. Compared by drawn geometry (below), release 1.4's
+true list is V1 to V6 and M2 to M7, twelve masks at both grades, and M1 is
+unchanged.
+
+Mask budget
+~~~~~~~~~~~
+
+The change's wiring, new and removed, lies on M2, M3 and M4 and on V1, V2
+and V3. M1, M5 to M9 and V4 to V8, with their fill, stay as release 1.3
+drew them. The configurations ``dqc_top_r141`` and ``dqc_top_g1200_r141``
+hold that with sign-off's frozen check: ``base_layers``, pins, pin order
+and outline, and ``layers`` = M5 to M9 and V4 to V8, against release 1.3's
+routed top of the grade, with nothing under ``except``. M1 is not under
+``layers``, because that check files a via under every layer it spans, so
+each new VIA12 would read as an M1 change although its M1 landing lies
+inside the cell's pin. The project's mask comparison holds M1 instead, and
+fails on any difference there. A goal on ``nets_rerouted`` holds every net
+outside the change as it was: at most 31 nets at 1.067 GHz and 38 at
+1.2 GHz, the change's own (the new nets and the released nets that it
+joins or cuts).
+
+How the stage works
+~~~~~~~~~~~~~~~~~~~
+
+The stage (``flow/r141.mk``) runs on release 1.3's routed top in five steps.
+
+1. Release 1.4's edit list (``flow/r14/difference.py``'s output for the
+   grade) is applied to the netlist, with no routing. The edit script
+   (``flow/r141/edit.tcl``) writes the edited design and a list of every
+   pin that each edit cut from a net or joined to one, with its shapes.
+2. The route plan (``flow/r141/branches.py plan``) reads release 1.3's DEF
+   and that list. For each released net that gains a pin, it first picks
+   the place to join: the segment on M2 to M4 nearest the new pin, among
+   those that do not touch a cut pin and are still reached from the net's
+   remaining pins. A segment under 0.2 um counts as 2 um further away,
+   since a router needs room to land beside its vias. The joined segment
+   is then held, with the remaining pins, while the dead branch is found:
+   the shapes on each cut pin, and every shape that then lies on no path
+   between the held ones. So a net that is both cut and joined, such as a
+   two-pin net whose sink moves to a new gate, keeps its wire from the
+   driver to the join and loses only the rest. The dead branch is found
+   block by block, so that a stack of vias and patches at one place goes
+   together. A segment that still meets live wire is cut back to that
+   point rather than removed. Dead wire on M5 and above is kept on its net,
+   held like a pin, so that the wire from the live part up to it stays and
+   the branch is cut below it, on M2 to M4; no upper mask changes, and the
+   stub is still joined to its net. A via whose wire goes with the dead
+   branch keeps too little metal, so it gets a patch on its layer, into
+   the room that the wire leaves. Revision bit 0 is one of the edits
+   (release 1.4's list moves its net from the tie-low cell to the tie-high
+   cell beside it), so it is drawn the same way: the VIA12 on the tie-low
+   cell goes, and a branch from the tie-high cell joins the bit's net.
+3. The router draws the new branches alone (``flow/r141/route.tcl``) in a
+   scratch copy of the design: every released shape on M2 to M4 and V1 to
+   V3 in the change's window (its pins and joins, 10 um around) stands as
+   an obstruction, each joined net's chosen segment, with the shapes of its
+   own net that touch it on that layer, stands as a port that the new pins
+   are routed to, and the die outside the window is closed on M2 to M4.
+   The window is one box around every new pin and joined segment, with
+   10 um to spare on each side, so a long branch has the whole channel
+   between its ends.
+   Routing layers are M2 to M4. Nothing released is routed, moved or
+   redrawn. A marker against a joined net's own wiring, which is an
+   obstruction here, is no fault once merged, so the scratch result is
+   reported and the merged layout is what is judged.
+4. The merge (``branches.py merge``) writes release 1.3's DEF with the new
+   branches added to their nets, the dead branches and the router's own
+   wire over each port taken out, and the joined segment cut back to where
+   the branch lands. The comparison (``branches.py check``) then reads
+   both DEFs net by net and fails if any net outside the change differs
+   from release 1.3, if a released shape of a changed net is gone outside
+   its dead branch and its cut-back segments, or if a new shape lies off M2
+   to M4 and VIA12 to VIA34. It is seen to fail on a net drawn whole again
+   (``make check-r141-stage-trial``, with release 1.4's wiring of
+   ``net9123``).
+5. The merged layout is read back (``flow/r141/change.tcl``): the router's
+   checker over the whole design (no rule marker and no open; the wiring
+   check's overlaps, where a branch lands along a kept wire, and dead ends,
+   where a patch holds a lone via's metal, are listed, since both are of
+   one net and break no rule), extraction, the clock arrival at every pin
+   of the new flop's leaf before and after, hold at FF and setup at SS on
+   the change's endpoints, hold at FF over every endpoint of the design
+   (one under the grade's margin that the change made more than 0.5 ps
+   worse fails the stage, since nothing here can repair it), and slew at
+   SS on every pin of every net of the change against the 150-ps limit.
+
+Hold and slew are repaired, where needed, with spare buffers and delay
+cells planned into the edit list, so that their wiring takes the same path
+through steps 2 to 5. The 1.067 GHz change needs none: the branch of
+``write_event``'s net that release 1.4 buffered now joins its net 21 um
+from the new gate and stays within the slew limit. At 1.2 GHz the new
+flop's output reaches the inverter of cluster 13, 48 um away, and read
+170 ps of slew at all three loads. The x4 buffer of the flop's own cluster
+(``spare_11_strong``) drives that far load instead
+(``flow/r141/repair_g1200.tcl``).
+
+The route plan
+~~~~~~~~~~~~~~
+
+The plan reads the released wiring of every changed net by query from
+release 1.3's DEF. The full table per grade (each net's new pins, its
+released metal, the segment it joins, the length of its new wire, the free
+tracks on M2 to M4 across the box of its new wire, the metal cut out and
+any upper stub) is in the run record (runs/release-1.4.1.rst). In short:
+
+.. list-table:: Released nets that the change joins or cuts
+   :header-rows: 1
+
+   * - Item
+     - 1.067 GHz top
+     - 1.2 GHz top
+   * - Nets of the change (new, joined, cut)
+     - 31 (13 new, 15 joined, 7 cut, 4 of them both)
+     - 38 (18 new, 15 joined, 9 cut, 4 of them both)
+   * - Spares taken
+     - release 1.4's 13, without cluster 18's buffer
+     - release 1.4's 17 and ``spare_11_strong``
+   * - Dead wire on M5 and above
+     - none
+     - ``_17016_``, the old data net of ``apb_irq``: 3 um of M5 and its two
+       V4 vias stay as a stub on the net
+   * - Joins ruled out
+     - ``net6951`` (``apb_pwdata[1]``) does not join at the sink at
+       218.2 264.4 um, where every M3 track over the sink is taken and the
+       router could leave only by a dogleg whose two vias broke the cut
+       spacing; it joins its M4 run at 231.3 um instead, 42 um of new wire
+     - none
+
+The joins ruled out are kept, with their reasons, in
+``flow/r141/joins.txt`` and ``flow/r141/joins_g1200.txt``. The channels are
+fullest on M3, which is what the long vertical branches need: across the
+boxes of the longest new wires, 2 to 10 of some 60 to 110 M3 tracks are free
+over their whole height, against half or more on M2 and M4, so the router
+runs most new wire on M3 in short pieces between M2 and M4 jogs. The free
+tracks are counted net by net, before any branch is drawn, so two branches
+through one box count the same tracks; the router shares them out, and the
+merged layout's check is what shows that they fitted.
+
+The clock leaf
+~~~~~~~~~~~~~~
+
+The new flop joins REACHED's pclk leaf, as in release 1.4. Its branch is
+drawn on M2 to M4 from the leaf's M4 wire nearest the flop, and the leaf's
+M5 and M6 wiring is untouched. At 1.067 GHz the ten port registers of the
+leaf arrive 0.6 to 0.8 ps later at SS than in release 1.3 (173.0 to
+173.6 ps before), and the new flop arrives at 174.2 ps, as REACHED does. At
+1.2 GHz the leaf's 27 port registers arrive 0.8 to 1.2 ps later (159.0 to
+159.8 ps before), and the new flop with them. The slew in hand is 49.0 ps
+and 39.9 ps at SS. The stage's figures per pin are in its log and the run
+record.
+
+Masks
+~~~~~
+
+The masks to remake are found by an exclusive-or of each GDS layer and
+datatype against release 1.3's top, flattened from the top cell, lanes and
+fill included, and merged (``scripts/mask_compare.py``): a layer is a mask
+to remake only where its drawn geometry differs. ``make check-r141-masks``
+holds M1 and V4 to M9 with ``--hold`` and fails on any difference there.
+The comparison is seen to fail on release 1.3's top with one cell moved by
+one site (``make check-r14-masks-trial``) and with one M5 wire moved by one
+track (``make check-r14-masks-trial-m5``). Release 1.4.1's list is V1, M2,
+V2, M3, V3 and M4 at 1.067 GHz.
+
+If a grade could not be held to the six masks after three attempts that
+each fix a different cause, its best layer set would stay on the pending
+list with the nets that need each extra layer, and the release would go on
+with it. Neither grade needed this.

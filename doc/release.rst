@@ -73,8 +73,13 @@ What changed
   needed. Spares left: 370 of 384 and 367 of 384, 47 flops at each top.
 - Scan: the new flop follows REACHED in chain 34 with the cluster's
   inverter behind it, so the chain holds 246 flops with its polarity kept.
-- Masks to remake, at both grades: M1, V1, M2, V2, M3, V3, M4, V4, M5, V5,
-  M6, V6 and M7; no base layer changed (runs/release-1.4.rst).
+- Masks to remake, at both grades: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6,
+  V6 and M7, twelve masks; no base layer changed. Release 1.4 first listed
+  M1 as well, from a comparison of each cell's shape and via lists, in
+  which the landing of a new V1 via counted as M1. Compared by drawn
+  geometry (release 1.4.1's ``make check-r14-masks``, each layer flattened,
+  merged and XORed), M1 is equal at both grades (runs/release-1.4.1.rst).
+  Release 1.4.1 replaces this mask set with six masks.
 - Timing before and after, at sign-off: setup at SS went from +44.5 to +43.9 ps
   at the 1.067 GHz top and stayed at +16.3 ps at the 1.2 GHz top; hold went
   from +8.0 to +8.3 ps and stayed at +7.5 ps at FF (goal 6 ps). Flat hold at
