@@ -36,7 +36,7 @@ $(R141_TOP)/plan.json: $(R141_TOP)/plan.inputs
 
 # The new branches alone, on M2 to M4 inside the change's window
 $(R141_TOP)/routed.inputs: $(R141_TOP)/plan.json FORCE
-	$(call stamp,$(R141_TOP)/edited.odb $(R141_TOP)/scratch.tcl flow/r141/route.tcl,$(TOOL_VERSIONS) $(R141_ROUTE_SEED))
+	$(call stamp,$(R141_TOP)/edited.odb $(R141_TOP)/scratch.tcl flow/r141/route.tcl tools/hooks/branch_route.tcl,$(TOOL_VERSIONS) $(R141_ROUTE_SEED))
 
 R141_ROUTE_SEED := 0
 
@@ -67,7 +67,7 @@ R141_REPAIR = HOLD_MARGIN=$(if $(GRADE),9,5) DATA_SLEW_LIMIT=150 CLOCK_SLEW_LIMI
 
 $(R141_TOP)/change.inputs: $(R141_TOP)/change.def FORCE
 	$(call stamp,$(R141_TOP)/change.def $(R141_EDITS) $(R14_SDC) $(R14_SRC)/constraints/dqc_top.interface.sdc \
-	  flow/r141/change.tcl flow/common/scenes.tcl constraints/grade.tcl $(R141_START).def \
+	  flow/r141/change.tcl tools/hooks/branch_route.tcl flow/common/scenes.tcl constraints/grade.tcl $(R141_START).def \
 	  $(foreach corner,SS FF,$(R141_START).$(corner).spef $(R13_LANE_VIEWS)/dqc_lane.$(corner).lib) $(R13_LANE_VIEWS)/dqc_lane.lef, \
 	  $(TOOL_VERSIONS) $(VT_FLAVOURS) $(R141_REPAIR))
 
@@ -185,5 +185,13 @@ SIGNOFF_CHAIN_release141 := signoff-r141-top
 SIGNOFF_CHAIN_release141_checks := checks-r141-top checks-r141-flat check-r141-views check-r141-masks check-r141-stage-trial
 endif
 
-# Pictures of each top near the change
+# Pictures of each top near the change, and of the whole die with the
+# spares in use and their nets highlighted, as release 1.4's
 include flow/r141/picture.mk
+
+doc/images/dqc_top_r141_die.png: $(R141_TOP)/change.odb flow/r14/picture.tcl
+	@mkdir -p $(@D) $(R141)
+	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' STAGE_IN=$(R141_TOP)/change.def \
+	  MACRO_LEFS=$(R13_LANE_VIEWS)/dqc_lane.lef PICTURE_OUT=$@ PICTURE_RESOLUTION=0.4 \
+	  $(OPENROAD) -gui -no_init -no_splash -exit flow/r14/picture.tcl > $(R141)/picture_die.log 2>&1 \
+	  || { tail -n 20 $(R141)/picture_die.log; exit 1; }

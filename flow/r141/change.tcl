@@ -30,11 +30,11 @@ foreach edits $env(EDITS) {
 # The wiring check also lists overlaps where a new branch lands along a kept
 # wire, and dead ends where a patch holds a lone via's metal; both are of
 # one net and break no rule, so only opens and rule markers fail the stage.
-detailed_route -check_only -output_drc $out.drc.rpt
+source tools/hooks/branch_route.tcl
+layout_check $out.drc.rpt
 set file [open $out.drc.rpt]
 set markers [regexp -all -line {^violation type: (?!Overlap$|DeadEnd$|Tie$)} [read $file]]
 close $file
-check_wiring -verbose
 puts "change: $markers routing rule markers and opens"
 if {$markers} {
   error "change: the merged layout breaks the rules or the wiring"

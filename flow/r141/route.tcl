@@ -77,10 +77,10 @@ foreach layer {M2 M3 M4} {
 }
 puts "route: [llength $scratch_obstructions] obstructions in the window"
 
+source tools/hooks/branch_route.tcl
 set_routing_layers -signal M2-M4
 global_route -critical_nets_percentage 0
-detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -no_timing -or_seed $env(ROUTE_SEED) \
-  -output_drc $env(STAGE_OUT).drc.rpt
+branch_route M2 M4 $env(ROUTE_SEED) $env(STAGE_OUT).drc.rpt
 write_def $env(STAGE_OUT).def
 
 # Markers here may be against the joined net's own wiring, which stands as
