@@ -157,9 +157,10 @@ check-r141-masks: $(R13_TOP)/dqc_top.gds $(R141_TOP)/dqc_top.gds
 	$(MASK_COMPARE) --hold $(R141_HELD_MASKS) $(R13_TOP)/dqc_top.gds $(R141_TOP)/dqc_top.gds | tee $(R141)/masks/masks.rpt
 	python3 flow/r141/branches.py inside $(R141)/masks/masks.rpt --plan $(R141_TOP)/plan.json
 
-# Trial: one joined net drawn whole again, as release 1.4's router drew it;
-# the stage's comparison must fail on its released shapes.
-R141_TRIAL_NET := net9123
+# Trial: one joined net drawn again as release 1.4's router drew it, with
+# released shapes gone; the stage's comparison must fail on them. Each
+# grade's netlist names its own nets.
+R141_TRIAL_NET := $(if $(GRADE),_05236_,net9123)
 
 check-r141-stage-trial: $(R141_TOP)/change.def $(R14_TOP)/change.odb
 	@mkdir -p $(R141)/trial
