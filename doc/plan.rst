@@ -1572,7 +1572,8 @@ holds M1 and V4 to M9 with ``--hold`` and fails on any difference there.
 The comparison is seen to fail on release 1.3's top with one cell moved by
 one site (``make check-r14-masks-trial``) and with one M5 wire moved by one
 track (``make check-r14-masks-trial-m5``). Release 1.4.1's list is V1, M2,
-V2, M3, V3 and M4 at 1.067 GHz.
+V2, M3, V3 and M4 at both grades, and every change on them lies inside the
+change's window.
 
 If a grade could not be held to the six masks after three attempts that
 each fix a different cause, its best layer set would stay on the pending
