@@ -153,6 +153,24 @@ dqc_top_g1200_r14,setup_slack_ns,0.016304
 dqc_top_g1200_r14,synth_cells,15883
 dqc_top_g1200_r14,timed_endpoints,23818
 dqc_top_g1200_r14,wire_length_um,318832
+dqc_top_g1200_r141,bench_multipliers,2
+dqc_top_g1200_r141,bench_row_cycles,440
+dqc_top_g1200_r141,bench_workload_from_ns,779.3
+dqc_top_g1200_r141,bench_workload_to_ns,5731.5
+dqc_top_g1200_r141,cell_area_um2,3656.63
+dqc_top_g1200_r141,core_area_um2,155104
+dqc_top_g1200_r141,die_area_um2,161541
+dqc_top_g1200_r141,excepted_endpoints,446
+dqc_top_g1200_r141,exceptions,16
+dqc_top_g1200_r141,hold_slack_ns,0.007493
+dqc_top_g1200_r141,max_delays_ns,1.533
+dqc_top_g1200_r141,period_ns,0.833
+dqc_top_g1200_r141,power_mw,370.497
+dqc_top_g1200_r141,row_cycles_scaled,880
+dqc_top_g1200_r141,setup_slack_ns,0.016304
+dqc_top_g1200_r141,synth_cells,15883
+dqc_top_g1200_r141,timed_endpoints,23818
+dqc_top_g1200_r141,wire_length_um,318855
 dqc_top_r13,bench_multipliers,2
 dqc_top_r13,bench_row_cycles,440
 dqc_top_r13,bench_workload_from_ns,789.3
@@ -189,3 +207,21 @@ dqc_top_r14,setup_slack_ns,0.043877
 dqc_top_r14,synth_cells,15923
 dqc_top_r14,timed_endpoints,23818
 dqc_top_r14,wire_length_um,327374
+dqc_top_r141,bench_multipliers,2
+dqc_top_r141,bench_row_cycles,440
+dqc_top_r141,bench_workload_from_ns,789.3
+dqc_top_r141,bench_workload_to_ns,6358.9
+dqc_top_r141,cell_area_um2,3646.04
+dqc_top_r141,core_area_um2,155104
+dqc_top_r141,die_area_um2,161541
+dqc_top_r141,excepted_endpoints,446
+dqc_top_r141,exceptions,14
+dqc_top_r141,hold_slack_ns,0.007925
+dqc_top_r141,max_delays_ns,0.937
+dqc_top_r141,period_ns,0.937
+dqc_top_r141,power_mw,325.703
+dqc_top_r141,row_cycles_scaled,880
+dqc_top_r141,setup_slack_ns,0.044474
+dqc_top_r141,synth_cells,15923
+dqc_top_r141,timed_endpoints,23818
+dqc_top_r141,wire_length_um,327431
