@@ -47,3 +47,8 @@ r14-dev,98453d6,both tops,release 1.4 stage and sign-off on the development buil
 signoff-clean-1.4,d7b1a1e,both grades,rebuild of releases 1.0 to 1.3 and whole sign-off of release 1.4 with own checks (make signoff),+43.9 / +16.3,0,+8.3 / +7.5 (FF),0,0,3646 / 3657,signoff.rst (PASS on dqc_top_r14 and dqc_top_g1200_r14; 158 min; nothing by hand)
 ci-1.4,d7b1a1e,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 69 min beside the clean run)
 release-1.4,2e7622c,both tops,signoff run --release against the clean run's record,+43.9 / +16.3,0,+8.3 / +7.5 (FF),0,0,3646 / 3657,signoff.rst (SIGNOFF PASS 31 on both)
+r141-trial-dont-touch,none (scratch script),1.067 GHz top,release 1.4's incremental route with every other net held and the changed nets kept to M2 to M4,+48.6,0,+12.7,0,0,,release-1.4.1.rst (7 released nets moved and every joined net redrawn whole; not kept)
+r141-dev,470b6f4 to 909ba50,both tops,release 1.4.1 stage and sign-off on the development build,+44.5 / +16.3,0,+7.9 / +7.5 (FF),0,0,3646 / 3657,release-1.4.1.rst (29 of 31 checks passed; levels and record had no lane run or record on this build)
+signoff-clean-1.4.1,35af85f,both grades,rebuild of releases 1.0 to 1.4 and whole sign-off of release 1.4.1 with own checks (make signoff),+44.5 / +16.3,0,+7.9 / +7.5 (FF),0,0,3646 / 3657,signoff.rst (PASS on dqc_top_r141 and dqc_top_g1200_r141; 137 min; nothing by hand)
+ci-1.4.1,35af85f,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 70 min beside the clean run)
+release-1.4.1,b13bec4,both tops,signoff run --release against the clean run's record,+44.5 / +16.3,0,+7.9 / +7.5 (FF),0,0,3646 / 3657,signoff.rst (SIGNOFF PASS 31 on both)

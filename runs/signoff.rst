@@ -1,15 +1,75 @@
 Sign-off of both levels
 =======================
 
-Release 1.4: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
-clean clone of commit d7b1a1e with its full history and an empty build
+Release 1.4.1: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
+clean clone of commit 35af85f with its full history and an empty build
 folder, made inside the project's workspace so that the lock is checked,
-and ``signoff run --release`` on both release 1.4 configurations from a
-checkout of 2e7622c, which adds that run's record to d7b1a1e, on the same
+and ``signoff run --release`` on both release 1.4.1 configurations from a
+checkout of b13bec4, which adds that run's record to 35af85f, on the same
 build. Earlier releases' runs follow below.
 
-Clean-checkout run of d7b1a1e
+Clean-checkout run of 35af85f
 -----------------------------
+
+The run took 137 minutes and needed nothing by hand. The rebuild chain
+took 28 minutes: releases 1.0 to 1.4 of both grades were rebuilt and came
+out equal to their digests, and release 1.4.1's tops were built::
+
+    check-base: 31 files of the lane and the routed top equal release 1.0's
+    check-kept: 31 files of the lane, the ECO'd top and their views equal release 1.1's
+    check-kept12: 31 files of the grade's lane, top and their views equal release 1.2's
+    check-kept13: 62 files of both grades' release 1.3 lanes, tops and views equal release 1.3's
+    check-kept14: 34 files of both grades' release 1.4 tops and views equal release 1.4's
+
+Four chains then ran side by side under scripts/run_chains.py against the
+40-GB budget: for each grade, release 1.3's lane and then the release 1.4.1
+top, and the own checks. Peaks of 10.6 and 10.5 GB (lanes) and 12.2 and
+14.2 GB (tops) were measured and are in runs/memory.csv. Both tops passed,
+and release 1.3's lanes, which the tops' ``levels`` check reads, passed
+again with the figures of their records::
+
+    SIGNOFF PASS dqc_lane_r13: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_r141: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS dqc_lane_g1200_r13: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_g1200_r141: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+From the tops' reports (frozen, goals and IR drop)::
+
+    frozen base_layers, pins, pin_order, outline: 0 changes
+    frozen layer/M5 to layer/M9, layer/V4 to layer/V8: 0 changes (both tops)
+    goal nets_rerouted pass 31 (at most 31)            dqc_top_r141
+    goal nets_rerouted pass 38 (at most 38)            dqc_top_g1200_r141
+    goal hold_slack_ns pass 0.007493 (at least 0.006)  dqc_top_g1200_r141
+    ir drop/VSS 1.5811 % (at most 1.7), 11.1 mV at u_lane4 (53.874, 79.38)    dqc_top_r141
+    ir drop/VSS 1.7971 % (at most 1.85), 12.6 mV at u_lane4 (53.874, 79.38)   dqc_top_g1200_r141
+
+The own checks of both grades passed (runs/release-1.4.1.rst), with the
+masks held to six::
+
+    masks to remake (6): V1 M2 V2 M3 V3 M4
+    PASS: no base layer changed, and no held layer
+    check-r141-stage-trial: net9123 drawn whole fails the stage's comparison
+    check-r141-stage-trial: _05236_ drawn whole fails the stage's comparison
+    make signoff: every step passed
+
+CI (``.ci/run`` on a shallow clone of 35af85f, empty HOME) passed in 70
+minutes beside the clean run, over the 20-minute aim and within 180.
+
+Release runs from b13bec4
+-------------------------
+
+``signoff run signoff/NAME.toml --release -j 4`` on both configurations,
+from a checkout of b13bec4 on the clean run's build, side by side (68 and
+69 minutes)::
+
+    SIGNOFF PASS dqc_top_r141: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dqc_top_g1200_r141: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ``record`` check compared each top's figures with the rows that the
+clean run wrote, and both matched.
+
+Release 1.4: clean-checkout run of d7b1a1e
+------------------------------------------
 
 The run took 158 minutes and needed nothing by hand. The rebuild
 chain took 18 minutes: releases 1.0 to 1.3 of both grades were rebuilt
