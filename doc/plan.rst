@@ -1556,8 +1556,9 @@ drawn on M2 to M4 from the leaf's M4 wire nearest the flop, and the leaf's
 M5 and M6 wiring is untouched. At 1.067 GHz the ten port registers of the
 leaf arrive 0.6 to 0.8 ps later at SS than in release 1.3 (173.0 to
 173.6 ps before), and the new flop arrives at 174.2 ps, as REACHED does. At
-1.2 GHz the leaf's 27 port registers arrive 0.8 to 1.2 ps later (159.0 to
-159.8 ps before), and the new flop with them. The slew in hand is 49.0 ps
+1.2 GHz the leaf's other 25 registers (18 of them port registers) arrive
+0.8 to 1.2 ps later (159.0 to 159.8 ps before), and the new flop at
+161.1 ps, 0.5 ps after REACHED, as release 1.4's did by 0.4 ps. The slew in hand is 49.0 ps
 and 39.9 ps at SS. The stage's figures per pin are in its log and the run
 record.
 

@@ -1,6 +1,109 @@
 Crewel-DQC releases
 ===================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4's change again, on release 1.3's routed top
+of each grade, drawn in V1, M2, V2, M3, V3 and M4 alone, and it replaces
+release 1.4's mask set before that one is ordered. Function, ``ID``
+0x44514303, the patch, the benches and the interface are release 1.4's,
+and so are the lanes' release 1.3 views. Crewel-DQC plan, Release 1.4.1,
+tells how the change was drawn, and the integration notes which masks to
+order.
+
+Build
+~~~~~
+
+The stage (flow/r141.mk) applies release 1.4's edit list to release 1.3's
+routed top, routes only the new branches, on M2 to M4, in a scratch copy
+where every released wire stands as an obstruction, and merges them into
+release 1.3's DEF with the dead branches cut out. Every other shape, cell
+and fill stays as release 1.3 drew it, and the stage fails if anything
+else differs. At 1.2 GHz one more spare, the x4 buffer of the flop's
+cluster, holds the slew of the new flop's far load. Releases 1.0 to 1.4
+rebuild exactly (``make check-kept14`` compares 34 files of both grades'
+release 1.4 tops and views with runs/release-1.4.sha256).
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+35af85f, with an empty build folder, rebuilt releases 1.0 to 1.4 with
+their digests equal, signed off release 1.3's lanes again with the figures
+of their records, and gave SIGNOFF PASS on both release 1.4.1 tops, with
+the frozen check passing (base layers, pins, pin order, outline, M5 to M9
+and V4 to V8 unchanged against release 1.3) and no net outside the change
+rerouted. Every own check of release 1.4.1 passed at both grades, and the
+run needed nothing by hand (137 minutes). ``signoff run --release`` then
+passed on both (31 checks each, the record compared) from commit b13bec4, which adds the run's record
+(runs/signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - IR drop (limit)
+     - Power
+     - Nets rerouted (goal)
+   * - ``dqc_top_r141``
+     - SIGNOFF PASS, 30 checks
+     - +44.5 ps
+     - +7.9 ps
+     - 1.36% VDD, 1.58% VSS (1.7%)
+     - 325.7 mW
+     - 31 (31)
+   * - ``dqc_top_g1200_r141``
+     - SIGNOFF PASS, 30 checks
+     - +16.3 ps
+     - +7.5 ps (FF), goal 6 ps
+     - 1.55% VDD, 1.80% VSS (1.85%)
+     - 370.5 mW
+     - 38 (38)
+
+Against release 1.3, setup and hold moved by 0.1 ps at most at either
+top. Flat timing of both levels (setup, hold at SS, hold at FF) is +26.0,
++35.4 and +12.7 ps at 1.067 GHz, as in release 1.4, and +21.8, +26.8 and
++8.6 ps at 1.2 GHz, release 1.3's figures, where release 1.4 had +21.5 ps
+and +8.1 ps.
+
+What changed
+~~~~~~~~~~~~
+
+- Layout, at each top: release 1.4's 13 spares at 1.067 GHz (without
+  cluster 18's buffer, which release 1.4 used for slew) and its 17 at
+  1.2 GHz with ``spare_11_strong``; 31 and 38 nets of the change, which
+  are also sign-off's count of rerouted nets; no delay cell.
+- Masks to remake, at both grades: V1, M2, V2, M3, V3 and M4; M1 and V4 to
+  M9 equal release 1.3's drawn geometry, and every change lies inside the
+  change's window (``make check-r141-masks``).
+- A dead branch on M5 at 1.2 GHz (``_17016_``, the old data net of
+  ``apb_irq``): 3 um of M5 and its two V4 vias stay on the net as a stub,
+  so that no upper mask changes.
+- Scan and clock as release 1.4: chain 34 holds 246 flops, and the new
+  flop is on REACHED's pclk leaf, whose other registers arrive 0.6 to
+  1.2 ps later than in release 1.3.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Sign-off's frozen figures count one cell added and one removed at both
+  tops, for the revision bit's stub, although every cell stays where it
+  was (signoff/pending, a 'tool:' row, tried again with this release).
+- The mask comparison does not compare labels, which make no mask.
+- The route plan counts free tracks net by net, before any branch is
+  drawn; the merged layout's rule check is what shows that the branches
+  fitted. At 1.2 GHz the router's scratch result keeps three markers
+  against a joined net's own wiring, which is an obstruction there; the
+  merged layout has none.
+- ``make signoff-earlier``, which signs off releases 1.1 to 1.4 again, was
+  not run: it takes twelve whole sign-off runs, about five hours at the
+  build machine's memory.
+- Release 1.4's limitations stand.
+
 Release 1.4
 -----------
 
