@@ -364,7 +364,7 @@ kept14-digests:
 	{ echo "# generated-by: make kept14-digests (flow/g1200.mk), from the build of release 1.4 that its sign-off read"; \
 	  $(kept14_digests); } > $(KEPT14_DIGESTS)
 
-SIGNOFF_STEPS += r14-top grade-r14-top check-kept14 r141-top grade-r141-top
+SIGNOFF_STEPS += r14-top grade-r14-top check-kept14 r141-top grade-r141-top check-kept141
 
 # Release 1.4.1 of the grade
 # Release 1.4's change in M2 to M4 and V1 to V3, on the grade's release 1.3
@@ -398,3 +398,31 @@ SIGNOFF_CHAINS += release141_g1200 release141_g1200_checks
 SIGNOFF_CHAIN_release141_g1200 := signoff-grade-r13-lane signoff-grade-r141-top
 SIGNOFF_CHAIN_release141_g1200_checks := checks-grade-r141-top checks-grade-r141-flat check-grade-r141-views \
   check-grade-r141-masks check-grade-r141-stage-trial
+
+# Release 1.4.1, kept as it was
+# Release 2.0 reads release 1.4's sources and not release 1.4.1's layouts,
+# but release 1.4.1 must stay as released, so both grades' release 1.4.1
+# tops and views must equal those of the build that its sign-off read, whose
+# digests runs/release-1.4.1.sha256 keeps.
+KEPT141_DIGESTS := runs/release-1.4.1.sha256
+kept141_level = $(addprefix $(1)r141/dqc_top/,edited.def change.def change.v \
+  $(foreach corner,SS TT FF,change.$(corner).spef) \
+  $(addprefix views/dqc_top.,lef v $(foreach corner,SS TT FF,$(corner).lib $(corner).spef)))
+kept141_gds = $(addprefix $(1)r141/dqc_top/,dqc_top.gds views/dqc_top.gds)
+KEPT141_FILES := $(call kept141_level,) $(call kept141_level,$(GRADE_NAME)/)
+KEPT141_GDS := $(call kept141_gds,) $(call kept141_gds,$(GRADE_NAME)/)
+kept141_digests = (cd $(BUILD) && sha256sum $(KEPT141_FILES) && python3 $(CURDIR)/scripts/gds_digest.py $(KEPT141_GDS))
+
+.PHONY: check-kept141 kept141-digests
+check-kept141:
+	@test -r $(KEPT141_DIGESTS) || { echo "check-kept141: $(KEPT141_DIGESTS) is missing"; exit 1; }
+	@$(kept141_digests) > $(BUILD)/kept141.sha256
+	@grep -v '^#' $(KEPT141_DIGESTS) | diff - $(BUILD)/kept141.sha256 > $(BUILD)/kept141.diff || { \
+	  echo "check-kept141: these files differ from release 1.4.1's:"; grep '^>' $(BUILD)/kept141.diff | cut -c3-; exit 1; }
+	@echo "check-kept141: $$(wc -l < $(BUILD)/kept141.sha256) files of both grades' release 1.4.1 tops and views equal release 1.4.1's"
+
+# The digests file itself, written from the build that release 1.4.1's
+# sign-off read
+kept141-digests:
+	{ echo "# generated-by: make kept141-digests (flow/g1200.mk), from the build of release 1.4.1 that its sign-off read"; \
+	  $(kept141_digests); } > $(KEPT141_DIGESTS)
