@@ -859,3 +859,76 @@ the findings marked fixed.
        pins and joins; the counts are per net, and the merged layout's
        check shows that the branches fitted.
      - plan text; the stage's rule check
+
+Release 2.0
+-----------
+
+Release 2.0's plan (Crewel-DQC plan, section Release 2.0: the block in a
+second floorplan) carried six corrections from a review of the derivative
+before work began (rows 85 to 90). The plan and the locked limits were
+corrected for each, row 88 aside, which gives its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 85
+     - Spares placed after the tree and before routing push the lane past
+       53%. The first lane's route repair and final stage added 414 cells,
+       and a 369-row lane has 8 um2 less core than the first lane, so a
+       lane filled to 52.98% after the tree ends at 53.2 to 53.5%.
+     - serious
+     - Spares are added to each routed level by release 1.3's
+       engineering-change stage, with the routed cells locked, so that
+       utilization rises by exactly their area on the final lane.
+     - the spare inventory's utilization on the final lane (at most 53%),
+       in ``make signoff``
+   * - 86
+     - Lanes placed on the row grid at a pitch of 99.63 + 12 um have
+       origins 0.002 to 0.040 um off the top's M4 and M6 tracks, where the
+       tech LEF allows right-way wires on grid only, so every lane pin is
+       off-track (the first lane's memory pins 0.012 um off-track gave 286
+       on-grid markers).
+     - serious
+     - Lane y origins on a 0.192-um grid (4.032 + 111.552 r um), which
+       gives channels of 11.922 um and a die 442.53 um tall.
+     - the floorplan check that every lane pin lies on a top track of its
+       layer; the top's detailed route without on-grid or pin-access
+       markers
+   * - 87
+     - A vertical pin edge puts the spine rows further from the lane clock
+       pin than the first top's half micron, and a lane clock pin on M4
+       would count as clock wire off the trunk layers.
+     - minor
+     - The lane clock pin is on M6, the spine rows come within 0.5 um of
+       the lane edge, and the net into the pin is kept to M6 and M7.
+     - the top's trunk report at 100%
+   * - 88
+     - The lane's limits bound only its area, so a lane of another shape
+       passes lane sign-off and fails only the top's width goal.
+     - minor
+     - Not locked, since the slot binds at the top and the lane's share
+       depends on the spine and channels. The plan states the lane
+       outline, and the project's floorplan check holds the lane to it.
+     - the top's die width and height goals; ``check_floorplan.py
+       lane_vspine``
+   * - 89
+     - The top's area goal never binds, since the slot (162,504 um2) is
+       smaller than the goal of 163,200 um2.
+     - minor
+     - The area goal is dropped, and the slot's width and height goals
+       bind.
+     - ``signoff validate`` on the top's limits
+   * - 90
+     - The lane's rows were misstated: 369 row heights are the die, and the
+       core holds 361 rows, which leaves about 12 um beyond the 84-um
+       tables after their halos.
+     - minor
+     - The plan states the die and the core rows once, and allows an odd
+       row count, since the east column is mirrored in x only.
+     - the lane floorplan's log; ``check_floorplan.py lane_vspine``

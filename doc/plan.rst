@@ -1580,3 +1580,259 @@ If a grade could not be held to the six masks after three attempts that
 each fix a different cause, its best layer set would stay on the pending
 list with the nets that need each extra layer, and the release would go on
 with it. Neither grade needed this.
+
+Release 2.0: the block in a second floorplan
+--------------------------------------------
+
+The accelerator's second chip has a portrait slot for the combiner, at most
+366 x 444 um (W x H), between its NTT cluster to the south and its
+Merkle-hash engines to the north. Release 2.0 lays the block out again for
+that slot. The function is release 1.4.1's (``ID`` 0x44514303, EVENT.OVERRUN)
+at the 1.067 GHz long-life grade, and every target of the first floorplan
+holds except its outline, its edges and the keep-out's place. The lane is
+laid out anew in a landscape outline with its pins on the short edge that
+faces the spine, and the top holds the lanes in four rows of two on a
+vertical spine. Loads enter at the south edge and results leave at the
+north edge, as the slot's neighbours want them.
+
+This is a new base-layer implementation. Every stage runs from the RTL to
+GDS, sign-off and the hand-off views, and spares and revision cells are in
+from the first day. The configurations are ``dqc_lane_vspine`` and
+``dqc_top_vspine``. Modules, instances, clocks, modes and port names stay as
+they are, since the derivative is another layout of the same modules. The
+RTL's stage names that tell the first floorplan's directions keep their
+names: ``u_column0`` to ``u_column3`` are the distributor's stages counted
+from the load port, and ``west_return`` is the merge chain's order, whatever
+the compass says.
+
+The sources are release 1.4's patched sources, constraints by mode and
+bench, with no change. Release 1.4's patches leave the lane's sources as
+release 1.0 had them, so the lane's netlist is release 1.0's lane netlist,
+and the top is synthesized from release 1.4's sources against the new
+lane's own timing views.
+
+Lane
+~~~~
+
+The lane is 154.44 x 99.63 um: 2,860 sites by 369 rows, with a core of
+2,820 sites by 361 rows (152.28 x 97.47 um) and 1.08 um of margin on every
+side. That is the first lane's core area less 8 um2, at the same 53%.
+
+The macros are arranged from the data flow, west to east:
+
+1. The inverse-denominator ring ``u_invden``, read only at row end, is
+   farthest from the pins, at the core's west edge, mirrored (MY) so that
+   its pins face east.
+2. The weight table ``u_weights`` stands 8.1 um east of it, also MY. Its
+   124-bit output faces the datapath, where the crossbar and the
+   multipliers sit right beside it. The 8.1-um gap holds 5.9 um of rows
+   for the ring's read registers, and the ring's read data, 124 bits at row
+   end only, crosses the weight table on M5 and M6.
+3. The datapath, 94 um wide, fills the core between the weight table and
+   the column buffers: crossbar and multipliers nearest the weight table,
+   the accumulators between the multipliers and the pin edge.
+4. The column buffers ``u_colbuf0`` and ``u_colbuf1`` stand on top of each
+   other at the core's east edge, unrotated (R0), so that their pins face
+   the datapath. They are nearest the pin edge, where the loads enter.
+
+All four stand on a y that is a multiple of 0.048 um, so that their M4 pins
+lie on the lane's M4 tracks. Their M4 supply stripes run east to west and
+meet the lane's M5 straps, as in the first lane, so no rotation is needed.
+
+.. list-table:: Vertical-spine lane sizes
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Die
+     - 154.44 x 99.63 um
+     - 2,860 sites of 0.054 um by 369 rows of 0.27 um
+   * - Core
+     - 152.28 x 97.47 um, 14,843 um2
+     - 20 sites and 4 rows of margin on each side
+   * - Utilization at the first lane's content
+     - about 52.5% before spares
+     - (cells + taps + 4,213 um2 of macros) / 14,843 um2
+   * - ``u_invden``
+     - x 1.08, y 1.104 um, MY
+     - core's west edge, pins east
+   * - ``u_weights``
+     - x 25.90, y 1.104 um, MY
+     - 16.72 + 8.1 um east of the ring
+   * - ``u_colbuf0``, ``u_colbuf1``
+     - x 136.64, y 1.104 and 43.584 um, R0
+     - core's east edge, 0.48 um apart
+   * - Rows beyond the tables
+     - 13.4 um, of which 12.4 um clear of the halos
+     - 97.47 - 84 less the start at 1.104 um
+   * - Datapath
+     - 94.0 x 97.5 um
+     - from the weight table (42.62 um) to the buffers (136.64 um)
+   * - Signal pins
+     - 294 on the east edge
+     - the lane ports of Crewel-DQC interface, clock included
+   * - Pin stretch left clear
+     - y from 51 to 85 um
+     - the keep-out's span (280 to 310 um) less row 2's origin (227.136 um),
+       with 2 um either side
+
+Every signal pin stands on the east edge, on M4 or M6, centred on a track
+of its layer (M4 at 0.012 + 0.048k um, M6 at 0.016 + 0.064k um). In front
+of the column buffers, which obstruct M1 to M4, pins use M6 only; above
+them (y over 85.6 um) pins alternate M4 and M6. M6 pins keep 0.3 um clear of
+the M6 supply straps (0.288 um wide, 2.7 um apart). Two tracks separate any
+two pins of a layer. Loads take the lowest stretch, results the next, and
+the control, status, scan and clock pins the top stretch, with ``clk`` on
+M6. The east column of the top mirrors the lane in x only, so its pins face
+west and keep their y.
+
+The lane's grid is the first lane's: M1 and M2 rails, M5 straps north to
+south and M6 straps east to west, 5.4 um apart for each rail, and the M6
+straps are the lane's supply pins. The lane routes on M1 to M6, with its
+clock tree on M5 and M6 from the clock pin.
+
+Top
+~~~
+
+.. list-table:: Vertical-spine top sizes
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Width
+     - 364.98 um
+     - 4.05 + 154.44 + 48 + 154.44 + 4.05 (edges, lanes, spine), 6,759 sites
+   * - Height
+     - 442.53 um
+     - 4.032 + 3 · 111.552 + 99.63 + 4.2, rounded up to 1,639 rows
+   * - Slot
+     - 366 x 444 um
+     - 1.02 um and 1.47 um to spare
+   * - Lane origins, west column (lanes 0 to 3, R0)
+     - x = 4.05 um, y = 4.032 + 111.552 r um
+     - r = 0 to 3, south to north
+   * - Lane origins, east column (lanes 4 to 7, MY)
+     - x = 206.49 um, same y
+     - 4.05 + 154.44 + 48
+   * - Spine
+     - x from 158.49 to 206.49 um
+     - 48 um on the die's centre line (182.49 um)
+   * - Channels between rows
+     - 11.922 um
+     - 111.552 - 99.63
+   * - Keep-out
+     - x 167.49 to 197.49 um, y 280 to 310 um
+     - 30 x 30 um on the spine, centred a third of the height from the north
+       edge (442.53 - 442.53 / 3 = 295.0)
+   * - Passages beside the keep-out
+     - 9 um west and east
+     - (48 - 30) / 2
+
+The lane pitch of 111.552 um is 581 times 0.192 um, the common period of
+the M4 tracks (0.048 um) and the M6 tracks (0.064 um) at both levels, and
+the first origin, 4.032 um, is 21 times it. Every lane pin therefore lies on
+one of the top's tracks of its layer. The top's rows start at 4.05 um and
+are cut around the lanes, so the row grid does not bind them.
+
+The spine holds the top's logic. The load distributor's stage r stands
+beside row r, and the chain carries beats north from the south edge. The
+result merge's slot chain runs north to the output register at the north
+edge. Both chains pass the keep-out in the 9-um passages. The lanes route on
+M1 to M6 and M8 and M9 carry power only, so nothing of the top crosses a
+lane east to west. The APB, scan and clock wires from the west and east
+edges run in the channels, and only M7 crosses a lane, north to south.
+
+Through the two passages run the 256 load bits for rows 2 and 3, the 130
+result bits of rows 0 to 2 and some 40 control and order wires, about 430
+wires. Each 9-um passage holds 187 M5 and 140 M7 tracks, and M3 between
+the cells, about 650 in both. The keep-out is obstructed on M1 to M7 and its
+rows are cut, so no cell, wire or via of the block lies in it.
+
+.. list-table:: Vertical-spine top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place and layers
+   * - South
+     - ``load_*`` (264)
+     - at the spine, M5 and M7
+   * - North
+     - ``result_*`` (130)
+     - at the spine, M5 and M7
+   * - West
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*`` (86)
+     - in the middle channel (between rows 1 and 2), ``clk`` at its centre
+       (y = 221.175 um), M4 and M6
+   * - East
+     - ``scan_*`` (71)
+     - in the channels, M4 and M6: rows 0 and 1's lanes in the south
+       channel, row 2's lanes, the top's chains and ``scan_en`` in the
+       middle one, row 3's lanes in the north one
+
+Each top port is registered next to its edge, and every port has a buffer
+beside its pin.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters on the west edge in the middle channel and runs east
+along it on M6, through a buffer at the pin and repeaters at most 65 um
+apart, to the root buffer at the spine centre (about 178 um). From there the
+tree is balanced along the spine on M7 to the eight lane clock pins and the
+top's registers. Each lane clock pin gets a buffer of its own in the spine
+row beside it, fixed with its output pin as near the lane edge as the row
+allows, and the net into the lane is kept to M6 and M7, so that the wire
+into the M6 lane pin is trunk layer or pin access. Inside a lane the tree
+runs on M5 and M6 from its clock pin.
+
+The budget is the first floorplan's: 300 ps from the port to the lane clock
+pins, 250 ps inside a lane, insertion at most 595 ps and skew at most 100 ps
+across both levels, 75 ps of clock transition at every corner, and the
+trunk report clean at each level. The farthest lane clock pin is about
+170 um from the root along the spine (rows 0 and 3), against 214 um in the
+first floorplan, so the top's share fits.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's grid is the first top's over the new outline: M1 and M2 rails in
+the spine and channels, M7 straps north to south every 5.4 um over
+everything, which meet the lanes' M6 pins, M8 east to west and M9 through
+the bump columns. The bumps stand on a 50-um grid for each rail, the VSS
+grid half a pitch off the VDD grid in both directions and the whole centred
+on the die: VDD bumps at x = 19.99 + 50 i and y = 8.765 + 50 j um, 7 by 9,
+and as many VSS bumps 25 um further in both. The IR split stays 0.8% in the
+lane and 1.7% at the top, checked per rail by sign-off at each level.
+
+Spares and revision cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are added by release 1.3's engineering-change stage on each routed
+level, with the routed cells locked, so that utilization rises by exactly
+their area and is counted on the final lane. The repair after the tree
+grows the lane by about 400 cells, and spares placed before routing would
+leave it no room or end above 53% (design review, row 85). The mix is
+release 1.3's. The lane takes as many clusters as fit under 52.98%, on the
+datapath between the weight table and the column buffers, 60% of them at
+the control registers (every one within 15 um of a cluster). The top takes
+24 clusters along the spine, 60% at its control registers (within 20 um),
+about 1.6% of its cells. A spare inventory is written from each final
+database.
+
+The revision cells come from release 1.4's sources, where ``u_revision``
+holds the eight tie-high and tie-low pairs joined for 0x03 and synthesis
+keeps them. After the top's global placement each bit's unused tie cell is
+put beside its joined twin, in the same row, so that a later revision is a
+stub in the lowest metal layers, as in release 1.3.
+
+Budgets and flow
+~~~~~~~~~~~~~~~~
+
+The grade, corners, derates, uncertainty, port budgets, transition limits,
+SLVT share, layers and scan plan are the first floorplan's. The floorplan is
+judged at placement and global route before detailed routing: placed timing
+at SS with scan flops, clock gates, OCV and uncertainty within about 5% of
+the period, no overflow, and the congestion map and layout picture read.
