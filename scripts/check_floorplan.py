@@ -10,6 +10,10 @@ import sys
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
               "E": "R90", "W": "R270", "FE": "MYR90", "FW": "MXR90"}
+# orientations as matrices (xx, xy, yx, yy): x' = xx x + xy y, y' = yx x + yy y
+TURNS = {"R0": (1, 0, 0, 1), "R90": (0, -1, 1, 0), "R180": (-1, 0, 0, -1), "R270": (0, 1, -1, 0),
+         "MY": (-1, 0, 0, 1), "MX": (1, 0, 0, -1), "MYR90": (0, -1, -1, 0), "MXR90": (0, 1, 1, 0)}
+HORIZONTAL = {"M2", "M4", "M6", "M8"}
 
 TARGETS = {
     "top": {
@@ -35,6 +39,32 @@ TARGETS = {
         "chains": {0: None, 1: None, 2: None, 3: None},
         "balanced": [(0, 1, 2, 3)],
     },
+    "lane_vspine": {
+        "die": (154.44, 99.63, 0.05),
+        "utilization": (53.0, 3.0),
+        "max_layer": "M6",
+        "pin_edge": "east",
+        "pin_layers": {"M4", "M6"},
+        "pin_clear": (51.0, 85.0),
+        "pin_layer_of": {"clk": "M6"},
+        "memory_grid": 0.048,
+        "chains": {0: None, 1: None, 2: None, 3: None},
+        "balanced": [(0, 1, 2, 3)],
+    },
+    "top_vspine": {
+        "die_max": (366.0, 444.0),
+        "edge": 4.05,
+        "channel": (11.0, 12.0),
+        "spine": 48.0,
+        # on the die's vertical centre line, a third of the height from the north edge
+        "keepout": (30.0, LAYERS[:7]),
+        "lane_grid": 0.192,
+        "max_layer": "M7",
+        "pins": [("clk", "west"), ("rst_n", "west"), ("pclk", "west"), ("presetn", "west"),
+                 ("apb_*", "west"), ("load_*", "south"), ("result_*", "north"), ("scan_*", "east")],
+        "chains": {32: "clk", 33: "clk", 34: "pclk"},
+        "balanced": [(32, 33)],
+    },
 }
 
 
@@ -55,6 +85,53 @@ def read_lefs(paths):
     if not sizes:
         raise Miss("no macro sizes in the LEF files")
     return sizes
+
+
+def read_pins(paths, macros):
+    """Signal pin shapes of the named macros, as {macro: {pin: [(layer, box in um)]}}."""
+    pins = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, flags=re.S | re.M):
+            if name not in macros:
+                continue
+            shapes = pins.setdefault(name, {})
+            for pin, inside in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, flags=re.S | re.M):
+                use = re.search(r"\bUSE\s+(\w+)", inside)
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                boxes = shapes.setdefault(pin, [])
+                for port in re.findall(r"^\s*PORT\b(.*?)^\s*END\b", inside, flags=re.S | re.M):
+                    layer = None
+                    for keyword, rest in re.findall(r"\b(LAYER|RECT|POLYGON)\b([^;]*);", port):
+                        words = rest.split()
+                        if keyword == "LAYER":
+                            layer = words[0]
+                            continue
+                        if words[:1] == ["MASK"]:
+                            words = words[2:]
+                        numbers = [float(word) for word in words]
+                        if layer is None or len(numbers) < 4 or len(numbers) % 2:
+                            raise Miss(f"{path}: pin {pin} of {name} has a shape that cannot be read")
+                        xs, ys = numbers[0::2], numbers[1::2]
+                        boxes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+                if not boxes:
+                    raise Miss(f"{path}: pin {pin} of {name} has no RECT or POLYGON")
+    return pins
+
+
+def turn(point, orientation):
+    xx, xy, yx, yy = TURNS[orientation]
+    return (xx * point[0] + xy * point[1], yx * point[0] + yy * point[1])
+
+
+def on_track(tracks, position):
+    """Whether a position lies within one DEF unit of a track."""
+    for start, count, step in tracks:
+        index = min(max(round((position - start) / step), 0), count - 1)
+        if abs(position - start - index * step) <= 1:
+            return True
+    return False
 
 
 def section(text, name):
@@ -85,6 +162,7 @@ class Design:
                                                          DEF_ORIENT[place.group(4)]))
 
         self.pins = {}
+        self.pin_orientations = {}
         for record in section(text, "PINS").split(";"):
             found = re.match(r"\s*-\s+(\S+)", record)
             if not found:
@@ -92,6 +170,18 @@ class Design:
             layers = re.findall(r"\+\s+LAYER\s+(\w+)\s*((?:\(\s*-?\d+\s+-?\d+\s*\)\s*){2})", record)
             place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", record)
             self.pins[found.group(1)] = (layers, place and (int(place.group(1)), int(place.group(2))))
+            turned = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s*\([^)]*\)\s*(\w+)", record)
+            self.pin_orientations[found.group(1)] = DEF_ORIENT.get(turned.group(1) if turned else "N", "R0")
+
+        # TRACKS by layer and axis, as (start, count, step)
+        self.tracks = {}
+        statements = re.findall(r"^\s*TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)"
+                                r"(?:\s+MASK\s+\d+(?:\s+SAMEMASK)?)?\s+LAYER\s+([^;]+);", text, flags=re.M)
+        for axis, start, count, step, layers in statements:
+            for layer in layers.split():
+                self.tracks.setdefault((layer, axis), []).append((int(start), int(count), int(step)))
+        self.unread_tracks = len(re.findall(r"^\s*TRACKS\b", text, flags=re.M)) - len(statements)
+        self.complete = bool(re.search(r"^\s*END\s+DESIGN\b", text, flags=re.M))
 
         self.placement_blockages = []
         self.layer_blockages = []
@@ -181,13 +271,17 @@ def overlaps(one, two):
     return one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]
 
 
-def routing_limit(flow_dir):
-    scripts = sorted(glob.glob(f"{flow_dir}/*.tcl"))
+def routing_limit(flow_dirs):
+    """The highest signal layer that the flow folders route on."""
     found = []
-    for script in scripts:
-        found += re.findall(r"set_routing_layers\b.*?-signal\s+(M\d)-(M\d)", open(script).read())
+    for flow_dir in flow_dirs:
+        scripts = sorted(glob.glob(f"{flow_dir}/*.tcl"))
+        if not scripts:
+            raise Miss(f"no set_routing_layers -signal in {flow_dir}")
+        for script in scripts:
+            found += re.findall(r"set_routing_layers\b.*?-signal\s+(M\d)-(M\d)", open(script).read())
     if not found:
-        raise Miss(f"no set_routing_layers -signal in {flow_dir}")
+        raise Miss(f"no set_routing_layers -signal in {', '.join(flow_dirs)}")
     return max((high for low, high in found), key=LAYERS.index)
 
 
@@ -297,11 +391,11 @@ class Check:
                         f"utilization {utilization:.1f}% is outside {goal} +/- {margin}%")
         return core
 
-    def layers(self, flow_dir):
+    def layers(self, flow_dirs):
         """The flow's routing limit, the pins and any signal wire."""
         top = self.targets["max_layer"]
         try:
-            max_layer = routing_limit(flow_dir)
+            max_layer = routing_limit(flow_dirs)
             self.expect(max_layer == top, f"the flow routes signals up to {max_layer}, not {top}")
         except Miss as miss:
             self.misses.append(str(miss))
@@ -333,12 +427,15 @@ class Check:
                                    f"such as {wrong[:3]}")
         if "pin_layers" in self.targets:
             clear = self.targets["pin_clear"]
+            edge = self.targets.get("pin_edge", "north")
+            axis = 0 if edge in ("north", "south") else 1
             for name in signal:
                 layers = {layer for layer, shape in self.design.pins[name][0]}
-                x = self.design.um(self.design.pins[name][1][0]) - self.die[0]
-                self.expect(self.side(name) == "north", f"lane pin {name} is not on the north edge")
+                along = self.design.um(self.design.pins[name][1][axis]) - self.die[axis]
+                self.expect(self.side(name) == edge, f"lane pin {name} is not on the {edge} edge")
                 self.expect(layers <= self.targets["pin_layers"], f"lane pin {name} is on {sorted(layers)}")
-                self.expect(not clear[0] < x < clear[1], f"lane pin {name} lies at x {x:.2f} um, in the clear stretch")
+                self.expect(not clear[0] < along < clear[1],
+                            f"lane pin {name} lies at {'xy'[axis]} {along:.2f} um, in the clear stretch")
 
     def lanes(self):
         """Lane rows, columns and orientations; returns the spine's extent."""
@@ -382,23 +479,21 @@ class Check:
               f"{['%.3f' % gap for gap in gaps]} um, spine {spine[0]:.3f} to {spine[1]:.3f} um")
         return spine
 
-    def keepout(self, spine):
+    def keepout(self, centre, within, where):
         """The blockages, and no cell, rail or signal wire inside."""
         design = self.design
         size, layers = self.targets["keepout"]
-        centre_x = self.die[0] + 2.0 * self.width / 3.0
         found = None
         for box in design.placement_blockages:
             box = tuple(design.um(value) for value in box)
             if (abs(box[2] - box[0] - size) < 0.01 and abs(box[3] - box[1] - size) < 0.01
-                    and abs((box[0] + box[2]) / 2 - centre_x) <= 1.0
-                    and spine and abs((box[1] + box[3]) / 2 - (spine[0] + spine[1]) / 2) <= 0.5):
+                    and abs((box[0] + box[2]) / 2 - centre[0]) <= within[0]
+                    and centre[1] is not None and abs((box[1] + box[3]) / 2 - centre[1]) <= within[1]):
                 found = box
         if found is None:
-            self.misses.append(f"no {size:.0f} x {size:.0f} um placement blockage centred at x {centre_x:.1f} "
-                               f"on the spine")
+            self.misses.append(f"no {size:.0f} x {size:.0f} um placement blockage centred {where}")
             return
-        print(f"top: keep-out {found[0]:.3f} {found[1]:.3f} {found[2]:.3f} {found[3]:.3f} um")
+        print(f"{self.level}: keep-out {found[0]:.3f} {found[1]:.3f} {found[2]:.3f} {found[3]:.3f} um")
         for layer in layers:
             covered = any(name == layer and all(abs(design.um(a) - b) < 0.01 for a, b in zip(box, found))
                           for name, box in design.layer_blockages)
@@ -429,6 +524,168 @@ class Check:
             self.expect(kinds["fakeram_256x64"][1] >= kinds["fakeram_256x128"][3] - 0.01,
                         f"the {side} column buffer is not at the north end")
 
+    def outline(self):
+        targets = self.targets
+        if "die" in targets:
+            width, height, margin = targets["die"]
+            self.expect(abs(self.width - width) <= margin and abs(self.height - height) <= margin,
+                        f"die of {self.width:.3f} x {self.height:.3f} um, not {width} x {height} um")
+        if "die_max" in targets:
+            width, height = targets["die_max"]
+            self.expect(self.width <= width and self.height <= height,
+                        f"die of {self.width:.3f} x {self.height:.3f} um, over the slot of {width} x {height} um")
+
+    def tracks(self, layer):
+        """Tracks along which a layer's wires run: y positions on a horizontal layer, x on a vertical one."""
+        design = self.design
+        if design.unread_tracks:
+            raise Miss(f"{design.unread_tracks} TRACKS statements cannot be read")
+        if layer not in LAYERS:
+            raise Miss(f"no track direction for layer {layer}")
+        axis = "Y" if layer in HORIZONTAL else "X"
+        found = design.tracks.get((layer, axis))
+        if not found:
+            raise Miss(f"no TRACKS {axis} for {layer} in the DEF")
+        return axis, found
+
+    def pin_tracks(self):
+        """Lane pins centred on their layer's tracks, and the clock on its own layer."""
+        design = self.design
+        signal = [name for name, (layers, place) in design.pins.items()
+                  if name not in ("VDD", "VSS") and place]
+        for name, wanted in self.targets["pin_layer_of"].items():
+            layers = {layer for layer, shape in design.pins.get(name, ([], None))[0]}
+            self.expect(layers == {wanted}, f"lane pin {name} is on {sorted(layers)}, not {wanted}")
+        off = {}
+        for name in signal:
+            layers, place = design.pins[name]
+            for layer, shape in layers:
+                corners = [turn(point, design.pin_orientations[name]) for point in points(shape)]
+                axis, tracks = self.tracks(layer)
+                along = 1 if axis == "Y" else 0
+                position = place[along] + (corners[0][along] + corners[1][along]) / 2
+                if not on_track(tracks, position):
+                    off.setdefault(layer, []).append(f"{name} at {axis.lower()} {design.um(position):.3f}")
+        for layer, names in sorted(off.items()):
+            self.misses.append(f"{len(names)} lane pins off the {layer} tracks, such as {names[:3]}")
+        print(f"{self.level}: {len(signal)} signal pins checked on the tracks")
+
+    def stacked_memories(self, core):
+        """Ring and weight table mirrored from the west edge, column buffers stacked at the east edge."""
+        design = self.design
+        srams = {name: design.box(name, self.sizes) for name in self.blocks}
+        self.expect(len(srams) == 4, f"{len(srams)} memories, not 4")
+        ring = [name for name in srams if "u_invden" in name]
+        weights = [name for name in srams if "u_weights" in name]
+        buffers = sorted((name for name in srams if "u_colbuf" in name), key=lambda name: srams[name][1])
+        if len(ring) != 1 or len(weights) != 1 or len(buffers) != 2:
+            self.misses.append(f"the memories {sorted(srams)} are not one u_invden, one u_weights and two u_colbuf")
+            return
+        ring, weights = ring[0], weights[0]
+
+        step = self.targets["memory_grid"] * design.units
+        for name in srams:
+            orientation = design.components[name][1][2]
+            wanted = "R0" if name in buffers else "MY"
+            self.expect(orientation == wanted, f"{name} is {orientation}, not {wanted}")
+            y = design.components[name][1][1]
+            self.expect(abs(y - step * round(y / step)) < 0.5,
+                        f"{name} stands at y {design.um(y):.3f} um, off the {self.targets['memory_grid']} um grid")
+
+        self.expect(srams[ring][0] <= min(box[0] for box in srams.values()), f"{ring} is not the westernmost memory")
+        self.expect(srams[weights][0] >= srams[ring][2] - 0.01, f"{weights} is not east of {ring}")
+        for name in buffers:
+            self.expect(abs(srams[name][2] - core[2]) <= 0.1,
+                        f"{name} ends at x {srams[name][2]:.3f} um, not at the core's east edge ({core[2]:.3f} um)")
+        low, high = srams[buffers[0]], srams[buffers[1]]
+        self.expect(abs(low[0] - high[0]) < 0.01 and high[1] >= low[3] - 0.01,
+                    f"the column buffers {buffers} do not stand one above the other")
+        print(f"{self.level}: memories " + ", ".join(f"{name} at {srams[name][0]:.3f} {srams[name][1]:.3f}"
+                                                     for name in sorted(srams, key=lambda name: srams[name][:2])))
+
+    def lane_rows(self):
+        """Lanes in four rows of two on a vertical spine, and the clock pin in the middle channel."""
+        design = self.design
+        targets = self.targets
+        self.expect(len(self.blocks) == 8, f"{len(self.blocks)} lanes, not 8")
+        rows = {}
+        grid = targets["lane_grid"]
+        step = grid * design.units
+        for name in self.blocks:
+            found = re.search(r"u_lane(\d)$", name)
+            if not found:
+                self.misses.append(f"macro {name} is no lane")
+                continue
+            index = int(found.group(1))
+            west = index < 4
+            place = design.components[name][1]
+            wanted = "R0" if west else "MY"
+            self.expect(place[2] == wanted, f"{name} is {place[2]}, not {wanted}")
+            rows.setdefault(index % 4, {})[west] = design.box(name, self.sizes)
+            y = place[1] - design.die[1]
+            self.expect(abs(y - step * round(y / step)) <= 1,
+                        f"{name} stands at y {design.um(y):.3f} um from the die edge, off the {grid} um grid")
+        if sorted(rows) != [0, 1, 2, 3] or any(sorted(row) != [False, True] for row in rows.values()):
+            self.misses.append("the lanes do not stand in four rows of two")
+            return
+
+        west = [rows[row][True] for row in range(4)]
+        east = [rows[row][False] for row in range(4)]
+        for side, column in (("west", west), ("east", east)):
+            self.expect(all(abs(box[0] - column[0][0]) < 0.01 for box in column),
+                        f"the {side} column's lanes are not aligned")
+        self.expect(all(abs(west[row][1] - east[row][1]) < 0.01 for row in range(4)), "a row's lanes are not aligned")
+        bottoms = [min(west[row][1], east[row][1]) for row in range(4)]
+        tops = [max(west[row][3], east[row][3]) for row in range(4)]
+        self.expect(bottoms == sorted(bottoms), "rows out of lane order")
+        gaps = [bottoms[row + 1] - tops[row] for row in range(3)]
+        low, high = targets["channel"]
+        self.expect(all(low <= gap <= high for gap in gaps),
+                    f"channels of {['%.3f' % gap for gap in gaps]} um, not between {low} and {high}")
+        spine = (max(box[2] for box in west), min(box[0] for box in east))
+        self.expect(abs(spine[1] - spine[0] - targets["spine"]) <= 0.5,
+                    f"spine of {spine[1] - spine[0]:.2f} um, not {targets['spine']}")
+        margins = [min(box[0] for box in west) - self.die[0], self.die[2] - max(box[2] for box in east),
+                   bottoms[0] - self.die[1], self.die[3] - tops[3]]
+        self.expect(all(abs(margin - targets["edge"]) <= 0.5 for margin in margins),
+                    f"die edge margins of {['%.2f' % m for m in margins]} um, not {targets['edge']}")
+
+        clock = design.pins.get("clk", ([], None))[1]
+        if clock:
+            y = design.um(clock[1])
+            self.expect(tops[1] < y < bottoms[2], f"clk enters at y {y:.3f} um, outside the middle channel "
+                                                  f"({tops[1]:.3f} to {bottoms[2]:.3f} um)")
+        print(f"{self.level}: rows at {['%.3f' % bottom for bottom in bottoms]} um, channels "
+              f"{['%.3f' % gap for gap in gaps]} um, spine {spine[0]:.3f} to {spine[1]:.3f} um")
+
+    def lane_pins(self, lefs):
+        """Every signal pin of every lane, placed as its lane is, on a top track of its layer."""
+        design = self.design
+        lanes = [name for name in self.blocks if re.search(r"u_lane\d$", name)]
+        pins = read_pins(lefs, {self.masters[name] for name in lanes})
+        counts = []
+        for name in lanes:
+            master, place = design.components[name]
+            if not pins.get(master):
+                raise Miss(f"no signal pins of {master} in the LEF files")
+            width, height = (design.units * size for size in self.sizes[master][:2])
+            outline = [turn(corner, place[2]) for corner in ((0, 0), (width, height))]
+            shift = (place[0] - min(x for x, y in outline), place[1] - min(y for x, y in outline))
+            off = []
+            for pin, boxes in sorted(pins[master].items()):
+                for layer, box in boxes:
+                    corners = [turn((design.units * x, design.units * y), place[2])
+                               for x, y in ((box[0], box[1]), (box[2], box[3]))]
+                    axis, tracks = self.tracks(layer)
+                    along = 1 if axis == "Y" else 0
+                    if not on_track(tracks, shift[along] + (corners[0][along] + corners[1][along]) / 2):
+                        off.append(pin)
+                        break
+            counts.append(f"{name} {len(pins[master])}")
+            self.expect(not off, f"{name}: {len(off)} of its {len(pins[master])} pins off the top's tracks, "
+                                 f"such as {off[:4]}")
+        print(f"{self.level}: lane pins checked on the tracks: {', '.join(counts)}")
+
     def chains(self, off_chain):
         design = self.design
         chains = {}
@@ -455,7 +712,7 @@ class Check:
         print(f"{self.level}: chains " + ", ".join(f"{bit}: {len(flops)}" for bit, flops in sorted(chains.items())))
 
         # At the top, bits 31:0 pass through to the chains of lane bit / 4
-        if self.level != "top":
+        if not self.level.startswith("top"):
             return
         for bit in range(32):
             lane, index = divmod(bit, 4)
@@ -468,16 +725,30 @@ class Check:
                         f"u_lane{lane} scan_out[{index}] does not reach scan_out[{bit}]")
 
 
-def check(level, def_path, lefs, flow_dir, off_chain):
+def check(level, def_path, lefs, flow_dirs, off_chain):
     design = Design(def_path)
+    if level.endswith("_vspine") and not design.complete:
+        raise Miss("the DEF ends before END DESIGN")
     run = Check(level, design, read_lefs(lefs))
     core = run.utilization(design.rows)
-    run.layers(flow_dir)
+    run.layers(flow_dirs)
     run.pin_sides()
     if level == "top":
-        run.keepout(run.lanes())
-    else:
+        spine = run.lanes()
+        centre_x = run.die[0] + 2.0 * run.width / 3.0
+        run.keepout((centre_x, spine and (spine[0] + spine[1]) / 2), (1.0, 0.5), f"at x {centre_x:.1f} on the spine")
+    elif level == "lane":
         run.memories(core)
+    elif level == "lane_vspine":
+        run.outline()
+        run.pin_tracks()
+        run.stacked_memories(core)
+    else:
+        run.outline()
+        run.lane_rows()
+        centre = (run.die[0] + run.width / 2, run.die[1] + run.height - run.height / 3)
+        run.keepout(centre, (1.0, 1.0), f"at {centre[0]:.1f}, {centre[1]:.1f} um")
+        run.lane_pins(lefs)
     run.chains(off_chain)
     return run.misses
 
@@ -487,7 +758,8 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_file", help="placed DEF of the level")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the sizes of the masters")
-    parser.add_argument("--flow", required=True, help="folder of the level's flow scripts")
+    parser.add_argument("--flow", action="append", required=True,
+                        help="folder of the level's flow scripts, once or more")
     parser.add_argument("--off-chain", action="append", default=[],
                         help="pattern of flops that must stay off the chains")
     arguments = parser.parse_args()
