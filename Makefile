@@ -109,6 +109,7 @@ include flow/signoff.mk
 -include flow/r13.mk
 -include flow/r14.mk
 -include flow/r141.mk
+-include flow/vspine.mk
 
 # The 1.2 GHz grade, whose own make runs in a copy of the sources
 ifeq ($(GRADE),)

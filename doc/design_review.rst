@@ -866,7 +866,13 @@ Release 2.0
 Release 2.0's plan (Crewel-DQC plan, section Release 2.0: the block in a
 second floorplan) carried six corrections from a review of the derivative
 before work began (rows 85 to 90). The plan and the locked limits were
-corrected for each, row 88 aside, which gives its reason.
+corrected for each, row 88 aside, which gives its reason. An engineer with
+no part in release 2.0, given the requirements, the plan, the interface and
+the locked limits, then worked cases through the section before the first
+placement of either level (rows 91 to 96). Only the lane's floorplan and
+power grid had been run. The reviewer also ran a scratch floorplan of both
+outlines with the real memories and a stand-in lane, which showed row 91.
+The plan and the floorplan scripts were changed for every finding.
 
 .. list-table::
    :header-rows: 1
@@ -932,3 +938,58 @@ corrected for each, row 88 aside, which gives its reason.
      - The plan states the die and the core rows once, and allows an odd
        row count, since the east column is mirrored in x only.
      - the lane floorplan's log; ``check_floorplan.py lane_vspine``
+   * - 91
+     - The top's core started at 4.05 um, on the row grid, so lanes 0 and 4
+       at y = 4.032 um stood 0.018 um outside it and the macro placer
+       refused them. The width was given as 364.98 um and as 6,759 sites
+       (364.986 um), and at 364.98 um the core ends short of the east
+       lanes.
+     - serious
+     - The core starts at 3.78 um, the row line below the south lanes, and
+       the die is 364.986 x 442.53 um.
+     - the top floorplan stage, which places all eight lanes exactly;
+       ``check_floorplan.py top_vspine``
+   * - 92
+     - With the clock pin in the lane's top stretch, row 3's lane clock pins
+       stood 203 to 216 um from the root, not 170 um, and the argument
+       that the top's 300 ps fits had no basis.
+     - minor
+     - ``clk`` stands at the top of the lower stretch (lane y = 50.384 um),
+       so the eight pins are at most 168 um from the root.
+     - the top's clock tree report and the flat insertion and skew check
+   * - 93
+     - Loads and results together left only 2 to 4 free slots in the
+       M6-only stretch below the clear one.
+     - minor
+     - Results move to the upper stretch with the control pins (160 pins
+       in 198 slots); loads and ``clk`` keep the lower one (134 in 261).
+       The pitch is every second track, and the floorplan fails if a group
+       does not fit.
+     - the lane floorplan's log; ``check_floorplan.py lane_vspine``
+   * - 94
+     - A lane's scan pins stand at the north end of its pin edge, so the
+       plan's channels made rows 1 to 3 run about 90 um along the spine, and
+       row 2's through a keep-out passage.
+     - minor
+     - Row 0 by the south channel, row 1 and the top's chains and
+       ``scan_en`` by the middle one, rows 2 and 3 by the north one.
+     - the top floorplan script; the congestion report beside the keep-out
+   * - 95
+     - The APB port registers stand at the west edge, at least 138 um from
+       the spine, so clusters along the spine alone could not keep every
+       control register within 20 um, and the APB block had no stated
+       place.
+     - minor
+     - The APB block stands with its ports at the west end of the middle
+       channel. The control share of the clusters goes to the control
+       registers wherever they stand, and the Gray count joins the passage
+       count.
+     - the spare inventory of the routed top, which fails above 20 um
+   * - 96
+     - ``clk`` at y = 221.175 um lay on no M6 track, and the top's M7 pins
+       had no clearance rule to the M7 straps.
+     - minor
+     - ``clk`` stands on the M6 track at y = 221.200 um. The top's M7 pins
+       lie at the die edge, outside the core where the straps end, and the
+       router's check covers the wires into them.
+     - the top floorplan's log; the top's detailed route without markers

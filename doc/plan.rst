@@ -1676,16 +1676,23 @@ meet the lane's M5 straps, as in the first lane, so no rotation is needed.
      - y from 51 to 85 um
      - the keep-out's span (280 to 310 um) less row 2's origin (227.136 um),
        with 2 um either side
+   * - Pins below the clear stretch
+     - 134 in 261 slots, M6 only
+     - loads and ``clk`` (y 1.23 to 50.51 um)
+   * - Pins above it
+     - 160 in 198 slots, M4 and M6
+     - results, control, status and scan (y 85.01 to 98.36 um)
 
 Every signal pin stands on the east edge, on M4 or M6, centred on a track
-of its layer (M4 at 0.012 + 0.048k um, M6 at 0.016 + 0.064k um). In front
-of the column buffers, which obstruct M1 to M4, pins use M6 only; above
-them (y over 85.6 um) pins alternate M4 and M6. M6 pins keep 0.3 um clear of
-the M6 supply straps (0.288 um wide, 2.7 um apart). Two tracks separate any
-two pins of a layer. Loads take the lowest stretch, results the next, and
-the control, status, scan and clock pins the top stretch, with ``clk`` on
-M6. The east column of the top mirrors the lane in x only, so its pins face
-west and keep their y.
+of its layer (M4 at 0.012 + 0.048k um, M6 at 0.016 + 0.064k um), on every
+second track. In front of the column buffers, which obstruct M1 to M4, pins
+use M6 only. Above them (y over 85.6 um) both layers are used. M6 pins keep
+0.3 um clear of the M6 supply straps (0.288 um wide, centred every 2.7 um).
+The loads take the stretch below the clear one, with ``clk`` on M6 at its
+top (y = 50.384 um), and the results, control, status and scan pins the
+stretch above it. Each group is spread evenly over its stretch, and the
+floorplan fails if a group does not fit. The east column of the top mirrors
+the lane in x only, so its pins face west and keep their y.
 
 The lane's grid is the first lane's: M1 and M2 rails, M5 straps north to
 south and M6 straps east to west, 5.4 um apart for each rail, and the M6
@@ -1702,14 +1709,19 @@ Top
      - Value
      - Derivation
    * - Width
-     - 364.98 um
-     - 4.05 + 154.44 + 48 + 154.44 + 4.05 (edges, lanes, spine), 6,759 sites
+     - 364.986 um
+     - 4.05 + 154.44 + 48 + 154.44 + 4.05 (edges, lanes, spine), rounded up
+       to 6,759 sites
    * - Height
      - 442.53 um
      - 4.032 + 3 · 111.552 + 99.63 + 4.2, rounded up to 1,639 rows
+   * - Core
+     - x 4.05 to 360.936 um, y 3.78 to 438.48 um
+     - from the row line below the south lanes (14 rows) to the first above
+       the north lanes
    * - Slot
      - 366 x 444 um
-     - 1.02 um and 1.47 um to spare
+     - 1.01 um and 1.47 um to spare
    * - Lane origins, west column (lanes 0 to 3, R0)
      - x = 4.05 um, y = 4.032 + 111.552 r um
      - r = 0 to 3, south to north
@@ -1718,7 +1730,7 @@ Top
      - 4.05 + 154.44 + 48
    * - Spine
      - x from 158.49 to 206.49 um
-     - 48 um on the die's centre line (182.49 um)
+     - 48 um, centred at x = 182.49 um
    * - Channels between rows
      - 11.922 um
      - 111.552 - 99.63
@@ -1733,8 +1745,9 @@ Top
 The lane pitch of 111.552 um is 581 times 0.192 um, the common period of
 the M4 tracks (0.048 um) and the M6 tracks (0.064 um) at both levels, and
 the first origin, 4.032 um, is 21 times it. Every lane pin therefore lies on
-one of the top's tracks of its layer. The top's rows start at 4.05 um and
-are cut around the lanes, so the row grid does not bind them.
+one of the top's tracks of its layer. The top's rows start at 3.78 um, on
+the row line below the south lanes, and are cut around the lanes, so the
+row grid does not bind them.
 
 The spine holds the top's logic. The load distributor's stage r stands
 beside row r, and the chain carries beats north from the south edge. The
@@ -1745,10 +1758,12 @@ lane east to west. The APB, scan and clock wires from the west and east
 edges run in the channels, and only M7 crosses a lane, north to south.
 
 Through the two passages run the 256 load bits for rows 2 and 3, the 130
-result bits of rows 0 to 2 and some 40 control and order wires, about 430
-wires. Each 9-um passage holds 187 M5 and 140 M7 tracks, and M3 between
-the cells, about 650 in both. The keep-out is obstructed on M1 to M7 and its
-rows are cut, so no cell, wire or via of the block lies in it.
+result bits of rows 0 to 2, the RESULTS Gray count to the APB block and
+some 60 control and order wires, about 480 wires. Each 9-um passage holds
+187 M5 and 140 M7 tracks, about 570 in both once the M7 straps are allowed
+for, with M3 between the cells beside them. The keep-out is obstructed on M1
+to M7, its rows are cut and the M7 straps stop short of it, so no cell,
+wire or via of the block lies in it.
 
 .. list-table:: Vertical-spine top pins
    :header-rows: 1
@@ -1764,16 +1779,19 @@ rows are cut, so no cell, wire or via of the block lies in it.
      - at the spine, M5 and M7
    * - West
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*`` (86)
-     - in the middle channel (between rows 1 and 2), ``clk`` at its centre
-       (y = 221.175 um), M4 and M6
+     - in the middle channel (between rows 1 and 2), ``clk`` on the M6
+       track nearest its centre (y = 221.200 um), M4 and M6
    * - East
      - ``scan_*`` (71)
-     - in the channels, M4 and M6: rows 0 and 1's lanes in the south
-       channel, row 2's lanes, the top's chains and ``scan_en`` in the
-       middle one, row 3's lanes in the north one
+     - in the channels, M4 and M6: row 0's lanes in the south channel, row
+       1's lanes, the top's chains and ``scan_en`` in the middle one, rows
+       2 and 3's lanes in the north one, each lane's scan pins being at the
+       north end of its pin edge
 
 Each top port is registered next to its edge, and every port has a buffer
-beside its pin.
+beside its pin. The APB block, its side of the crossings and the revision
+cells stand with their ports at the west end of the middle channel, whose
+rows are about 150 x 10 um.
 
 Clock tree
 ~~~~~~~~~~
@@ -1791,9 +1809,11 @@ runs on M5 and M6 from its clock pin.
 The budget is the first floorplan's: 300 ps from the port to the lane clock
 pins, 250 ps inside a lane, insertion at most 595 ps and skew at most 100 ps
 across both levels, 75 ps of clock transition at every corner, and the
-trunk report clean at each level. The farthest lane clock pin is about
-170 um from the root along the spine (rows 0 and 3), against 214 um in the
-first floorplan, so the top's share fits.
+trunk report clean at each level. The lane clock pins stand at y = 54.4,
+166.0, 277.5 and 389.1 um, at most 168 um along the spine from the root,
+so the port-to-pin path is about 178 + 168 um against the first
+floorplan's 181 + 214 um, and the top's share fits. Inside the lane the
+farthest register is about 185 um from the pin.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1818,8 +1838,9 @@ leave it no room or end above 53% (design review, row 85). The mix is
 release 1.3's. The lane takes as many clusters as fit under 52.98%, on the
 datapath between the weight table and the column buffers, 60% of them at
 the control registers (every one within 15 um of a cluster). The top takes
-24 clusters along the spine, 60% at its control registers (within 20 um),
-about 1.6% of its cells. A spare inventory is written from each final
+24 clusters, 60% at its control registers (within 20 um) wherever they
+stand, the APB block's at the west end of the middle channel among them,
+and the rest along the spine, about 1.6% of its cells. A spare inventory is written from each final
 database.
 
 The revision cells come from release 1.4's sources, where ``u_revision``

@@ -394,7 +394,7 @@ check-grade-r141-masks: grade-r141-top
 check-grade-r141-stage-trial: grade-r141-top
 	$(call grade_make,check-r141-stage-trial)
 
-SIGNOFF_CHAINS += release141_g1200 release141_g1200_checks
+EARLIER_CHAINS += release141_g1200 release141_g1200_checks
 SIGNOFF_CHAIN_release141_g1200 := signoff-grade-r13-lane signoff-grade-r141-top
 SIGNOFF_CHAIN_release141_g1200_checks := checks-grade-r141-top checks-grade-r141-flat check-grade-r141-views \
   check-grade-r141-masks check-grade-r141-stage-trial

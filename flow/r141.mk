@@ -183,7 +183,7 @@ signoff-r141-top: r141-top
 
 # Release 1.3's lane is signed off first, since the top's sign-off reads
 # its verdict.
-SIGNOFF_CHAINS += release141 release141_checks
+EARLIER_CHAINS += release141 release141_checks
 SIGNOFF_CHAIN_release141 := signoff-r13-lane signoff-r141-top
 SIGNOFF_CHAIN_release141_checks := checks-r141-top checks-r141-flat check-r141-views check-r141-masks check-r141-stage-trial
 endif

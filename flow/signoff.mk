@@ -92,6 +92,7 @@ ir-early: $(LANE)/place.odb $(TOP)/place.odb
 # records, and make signoff-earlier runs it again.
 SIGNOFF_STEPS := check-base-sources lane-final lane-views top-eco top-gds top-views check-base eco-gds eco-views
 SIGNOFF_CHAINS :=
+BUILD_CHAINS :=
 EARLIER_CHAINS := release11
 SIGNOFF_CHAIN_release11 := signoff-lane checks-lane signoff-eco checks-eco checks-eco-flat checks-eco-boundary check-eco-views
 SIGNOFF_LOGS := $(BUILD)/signoff-chains
@@ -135,9 +136,9 @@ signoff:
 	@$(MAKE) --no-print-directory check-base-sources || { \
 	  echo "make signoff: stopped: release 1.1 is built only on release 1.0's own sources"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	$(call run_chains,rebuild,common)
-	$(call run_chains,release141,$(SIGNOFF_CHAINS))
-	@$(MAKE) --no-print-directory signoff-verdict VERDICT_CHAINS="common $(SIGNOFF_CHAINS)"
+	$(call run_chains,rebuild,common $(BUILD_CHAINS))
+	$(call run_chains,release20,$(SIGNOFF_CHAINS))
+	@$(MAKE) --no-print-directory signoff-verdict VERDICT_CHAINS="common $(BUILD_CHAINS) $(SIGNOFF_CHAINS)"
 
 # Every earlier release's sign-off and own checks again, on the rebuilt
 # levels

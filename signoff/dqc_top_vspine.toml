@@ -1,0 +1,126 @@
+# Crewel-DQC top level in the vertical-spine floorplan, release 2.0:
+# release 1.4's sources laid out anew for the second chip's portrait slot,
+# with the spares of release 1.3's stage, and the vertical-spine lanes
+# (flow/vspine.mk). The design is the release 1.4 copy of the sources that
+# make builds in the build folder.
+include = ["signoff/dqc_top_vspine.limits.toml", "signoff/dqc_top_vspine.bumps.toml"]
+design = "$design"
+patience = 3
+
+# A run against another build folder or design description passes them with -D.
+[vars]
+build = "build"
+design = "build/vspine/src/designs/dqc_top.json"
+
+[[mode]]
+name = "func"
+sdc = ["$build/vspine/src/constraints/dqc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$build/vspine/src/constraints/dqc_top.shift.sdc"]
+
+[files]
+synth = "$build/vspine/dqc_top/synth/dqc_top.v"
+def = "$build/vspine/dqc_top/change.def"
+gds = "$build/vspine/dqc_top/dqc_top.gds"
+
+# Lanes and memories
+[[macro]]
+name = "dqc_lane"
+lef = "$build/vspine/dqc_lane/views/dqc_lane.lef"
+gds = "$build/vspine/dqc_lane/change.gds"
+lib = { slow = "$build/vspine/dqc_lane/views/dqc_lane.SS.lib", typical = "$build/vspine/dqc_lane/views/dqc_lane.TT.lib", fast = "$build/vspine/dqc_lane/views/dqc_lane.FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into chains after placement"
+
+# Nothing is transferred while the chains shift, so every port gets 4 ns of
+# the 10-ns shift period each way.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte address bits are never read"
+
+# Crossings
+# The core clock and the APB clock are asynchronous. Every level crosses
+# through a two-flop synchronizer, and the configuration is copied into the
+# core only once its apply request has crossed.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apply_request", "u_apb.error_acknowledge"]
+to = ["u_control.u_apply_request_sync.stage1", "u_control.u_error_sender.u_acknowledge_sync.stage1"]
+reason = "apply request and error acknowledges from the APB registers into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.apply_ack", "u_control.apply_busy", "u_control.applied", "u_control.idle",
+        "u_column0.west_return", "u_control.results_gray", "u_control.u_error_sender.request"]
+to = ["u_apb.u_apply_status_sync.stage1", "u_apb.u_status_sync.stage1",
+      "u_apb.u_error_request_sync.stage1", "u_apb.u_results_sync.stage1"]
+reason = "apply state, idle status, the Gray-coded result count and the error requests from the core into the APB registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_apb.u_results_event.u_core_running_sync.stage1"]
+reason = "the core's synchronized reset level into the APB side, which holds off the results-reached compare while the count may read wrong"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.config_pairs", "u_apb.config_columns", "u_apb.config_offsets", "u_apb.config_lane_enable"]
+to = ["u_control.shadow_pairs", "u_control.shadow_columns", "u_control.shadow_offsets", "u_control.shadow_lane_enable"]
+reason = "CONFIG and LANE_EN are copied in the cycle that the synchronized apply request arrives, and writes to them are refused while the request is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is asserted at any time and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1"]
+modes = ["func"]
+reason = "the APB reset is asserted at any time and released through its own synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the lanes' scan flops ignore their scan data while scan_en is held low, and the chains shift only in the shift mode"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.result_data[31]", "u_lane*.result_data[63]", "u_lane*.result_data[95]", "u_lane*.result_data[127]"]
+to = ["u_column*.slot_data[31]", "u_column*.slot_data[63]", "u_column*.slot_data[95]", "u_column*.slot_data[127]"]
+reason = "bit 31 of each 32-bit field of a lane result is tied low inside the lane, so the lane's timing view gives it no clock"
+
+# Power window
+# The workload run also applies, checks and idles around its sustained job,
+# so power and IR drop are taken over the sustained job alone, between the
+# two times that the bench prints.
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
