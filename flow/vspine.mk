@@ -331,7 +331,6 @@ signoff-vspine-top-timing: vspine-top signoff/dqc_top_vspine.bumps.toml
 VS_LANE_FINAL_SDC := --sdc func=$(VS_LANE_SDC) --sdc shift=$(VS_SRC)/constraints/dqc_lane.shift.sdc
 VS_TOP_FINAL_SDC := --sdc func=$(VS_TOP_SDC) --sdc shift=$(VS_SRC)/constraints/dqc_top.shift.sdc
 VS_LANE_VIEW_ARGS := --lef $(VS_LANE_VIEWS)/dqc_lane.lef --lib '$(VS_LANE_VIEWS)/dqc_lane.%c.lib'
-VS_KEEPOUT := 167.490 280.000 197.490 310.000
 VS_CHECKS := $(VSPINE)/checks
 
 .PHONY: checks-vspine-lane checks-vspine-top checks-vspine-flat check-vspine-views check-vspine-floorplan
@@ -380,7 +379,7 @@ checks-vspine-flat: vspine-top
 check-vspine-views: vspine-top
 	scripts/views_readback.sh --lef $(VS_TOP_VIEWS)/dqc_top.lef --lib '$(VS_TOP_VIEWS)/dqc_top.%c.lib' \
 	  --netlist $(VS_TOP_VIEWS)/dqc_top.v --spef '$(VS_TOP_VIEWS)/dqc_top.%c.spef' \
-	  --lane-lib '$(VS_LANE_VIEWS)/dqc_lane.%c.lib' --sdc $(VS_TOP_SDC) --keepout '$(VS_KEEPOUT)'
+	  --lane-lib '$(VS_LANE_VIEWS)/dqc_lane.%c.lib' --sdc $(VS_TOP_SDC) --floorplan vspine
 
 # Pictures of the placed and the final levels
 vs_picture = STAGE_IN=$(1) PICTURE_OUT=$(2) PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' \

@@ -17,6 +17,18 @@ INTERFACES = [
     ("scan", "south", lambda name: name.startswith("scan_")),
 ]
 CLOCK_PIN = ("clk", "M7", 221.264)
+
+# The vertical-spine floorplan's edges, keep-out and clock pin
+FLOORPLANS = {
+    "first": (KEEPOUT, INTERFACES, CLOCK_PIN, "x"),
+    "vspine": ((167.49, 280.0, 197.49, 310.0), [
+        ("load", "south", lambda name: name.startswith("load_")),
+        ("result", "north", lambda name: name.startswith("result_")),
+        ("apb", "west", lambda name: name.startswith("apb_")),
+        ("clocks and resets", "west", lambda name: name in ("clk", "pclk", "rst_n", "presetn")),
+        ("scan", "east", lambda name: name.startswith("scan_")),
+    ], ("clk", "M6", 221.2), "y"),
+}
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
 GRID = 0.005
@@ -78,7 +90,8 @@ def check_layout(args):
     except (OSError, ReadError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
-    keepout = tuple(args.keepout)
+    planned_keepout, interfaces, clock_pin, clock_axis = FLOORPLANS[args.floorplan]
+    keepout = tuple(args.keepout) if args.keepout else planned_keepout
     failures = []
     print(f"abstract {width:g} x {height:g} um, {len({pin[0] for pin in pins})} pins, "
           f"{len(obstructions)} obstructions")
@@ -104,7 +117,7 @@ def check_layout(args):
             signal.setdefault(name, []).append((layer, rect))
     tolerance = 0.001
     print("interface          edge   pins  layers")
-    for interface, edge, member in INTERFACES:
+    for interface, edge, member in interfaces:
         names = sorted(name for name in signal if member(name))
         layers, wrong = set(), []
         for name in names:
@@ -131,19 +144,20 @@ def check_layout(args):
             print(f"  {item}")
         if wrong:
             failures.append(f"{len(wrong)} {interface} pins off the {edge} edge or its layers")
-    strays = sorted(name for name in signal if not any(member(name) for _, _, member in INTERFACES))
+    strays = sorted(name for name in signal if not any(member(name) for _, _, member in interfaces))
     if strays:
         failures.append(f"pins of no interface: {' '.join(strays[:5])}")
 
-    name, layer, x = CLOCK_PIN
+    name, layer, x = clock_pin
     channel = 6.0
     shapes_of_clock = signal.get(name, [])
-    centres = [(rect[0] + rect[2]) / 2 for _, rect in shapes_of_clock]
+    low, high = (0, 2) if clock_axis == "x" else (1, 3)
+    centres = [(rect[low] + rect[high]) / 2 for _, rect in shapes_of_clock]
     if not shapes_of_clock or any(shape[0] != layer for shape in shapes_of_clock) \
             or any(abs(centre - x) > channel for centre in centres):
-        failures.append(f"{name} is not on {layer} within {channel:g} um of x = {x:g} um")
+        failures.append(f"{name} is not on {layer} within {channel:g} um of {clock_axis} = {x:g} um")
     else:
-        print(f"{name} on {layer} at x = {centres[0]:g} um, {x:g} um planned")
+        print(f"{name} on {layer} at {clock_axis} = {centres[0]:g} um, {x:g} um planned")
 
     # Bump pads
     ports = {}
@@ -382,7 +396,9 @@ def main():
     steps = parser.add_subparsers(dest="step", required=True)
     layout = steps.add_parser("layout", help="keep-out, pins and pads of the abstract")
     layout.add_argument("layout", help="shapes written by the layout step")
-    layout.add_argument("--keepout", type=float, nargs=4, default=KEEPOUT, metavar=("X1", "Y1", "X2", "Y2"))
+    layout.add_argument("--keepout", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="the floorplan's own keep-out unless given")
+    layout.add_argument("--floorplan", choices=sorted(FLOORPLANS), default="first")
     wrapper = steps.add_parser("wrapper", help="a netlist around the Liberty view")
     wrapper.add_argument("lib")
     wrapper.add_argument("--cell", default="dqc_top")

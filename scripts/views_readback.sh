@@ -3,7 +3,7 @@
 set -euo pipefail
 
 usage="usage: $0 --lef TOP.lef [--lib TOP.%c.lib --netlist TOP.v --spef TOP.%c.spef --lane-lib LANE.%c.lib --sdc TOP.sdc]
-  [--steps 'layout timing'] [--corners 'SS FF'] [--keepout 'X1 Y1 X2 Y2']
+  [--steps 'layout timing'] [--corners 'SS FF'] [--keepout 'X1 Y1 X2 Y2'] [--floorplan first|vspine]
 (%c in a path stands for the corner)"
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,6 +11,7 @@ steps="layout timing"
 corners="SS FF"
 top=dqc_top
 keepout=""
+floorplan=first
 lef=""
 lib=""
 netlist=""
@@ -40,6 +41,7 @@ while [ $# -gt 0 ]; do
     --steps) steps=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --keepout) keepout=$2; shift 2 ;;
+    --floorplan) floorplan=$2; shift 2 ;;
     *) echo "views_readback: unknown argument $1" >&2; echo "$usage" >&2; exit 1 ;;
   esac
 done
@@ -89,7 +91,7 @@ if ! session openroad layout TT "$logs/abstract.log" CHECK_LEF="$lef" CHECK_OUT=
 fi
 case " $steps " in
   *" layout "*)
-    python3 scripts/views_readback.py layout "$layout" ${keepout:+--keepout $keepout} || failed=1 ;;
+    python3 scripts/views_readback.py layout "$layout" --floorplan "$floorplan" ${keepout:+--keepout $keepout} || failed=1 ;;
 esac
 
 # Port timing at each corner

@@ -8,13 +8,19 @@ set block [ord::get_db_block]
 # Each bit of the revision byte has a tie-high and a tie-low cell, and only
 # the joined one has a load, so the placer leaves the other anywhere. It is
 # put on its twin, so that the legalizer sets the two side by side and a
-# later revision is a stub in the lowest metal layers.
+# later revision is a stub in the lowest metal layers. Repair would merge
+# the joined tie cells into their neighbours, so all of them and their nets
+# are left untouched.
 set pairs 0
 foreach inst [$block getInsts] {
   if {![regexp {^(u_revision\.g_bit\\?\[\d+\\?\]\.u_)(high|low)$} [$inst getName] -> stem kind]} continue
+  $inst setDoNotTouch 1
   set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   set net [$output getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+    $net setDoNotTouch 1
+    continue
+  }
   set twin [$block findInst $stem[expr {$kind eq "high" ? "low" : "high"}]]
   if {$twin eq "NULL"} {
     error "place: [$inst getName] has no twin"
