@@ -67,7 +67,7 @@ $(eval $(call vs_lane_stage,floorplan,$(VS_LANE_SYNTH)/dqc_lane.v,flow/vspine/la
 $(eval $(call vs_lane_stage,pdn,$(VS_LANE)/floorplan.odb,flow/lane/pdn.tcl))
 $(eval $(call vs_lane_stage,scan,$(VS_LANE)/pdn.odb,flow/common/scan_swap.tcl))
 $(eval $(call vs_lane_stage,gplace,$(VS_LANE)/scan.odb,flow/lane/gplace.tcl))
-$(eval $(call vs_lane_stage,stitch,$(VS_LANE)/gplace.odb,flow/common/scan_stitch.tcl))
+$(eval $(call vs_lane_stage,stitch,$(VS_LANE)/gplace.odb,flow/vspine/scan_stitch.tcl))
 $(eval $(call vs_lane_stage,repair,$(VS_LANE)/stitch.odb,flow/lane/repair.tcl))
 $(eval $(call vs_lane_stage,place,$(VS_LANE)/repair.odb,flow/lane/place.tcl))
 $(eval $(call vs_lane_stage,cts,$(VS_LANE)/place.odb,flow/lane/cts.tcl flow/common/scenes.tcl))
@@ -208,9 +208,9 @@ endef
 $(eval $(call vs_top_stage,floorplan,$(VS_TOP)/synth/dqc_top.v,flow/vspine/top/floorplan.tcl flow/top/pdn.tcl))
 $(eval $(call vs_top_stage,scan,$(VS_TOP)/floorplan.odb,flow/common/scan_swap.tcl))
 $(eval $(call vs_top_stage,gplace,$(VS_TOP)/scan.odb,flow/top/global_place.tcl))
-$(eval $(call vs_top_stage,stitch_core,$(VS_TOP)/gplace.odb,flow/common/scan_stitch.tcl, \
+$(eval $(call vs_top_stage,stitch_core,$(VS_TOP)/gplace.odb,flow/vspine/scan_stitch.tcl, \
   SCAN_CLOCK=clk SCAN_FIRST_PORT=32 SCAN_CHAINS=2))
-$(eval $(call vs_top_stage,stitch,$(VS_TOP)/stitch_core.odb,flow/common/scan_stitch.tcl, \
+$(eval $(call vs_top_stage,stitch,$(VS_TOP)/stitch_core.odb,flow/vspine/scan_stitch.tcl, \
   SCAN_CLOCK=pclk SCAN_FIRST_PORT=34 SCAN_CHAINS=1))
 $(eval $(call vs_top_stage,place,$(VS_TOP)/stitch.odb,flow/vspine/top/place.tcl flow/vspine/top/congestion.tcl))
 $(eval $(call vs_top_stage,cts,$(VS_TOP)/place.odb,flow/vspine/top/cts.tcl flow/common/scenes.tcl flow/common/port_buffers.tcl))

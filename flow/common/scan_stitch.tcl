@@ -76,25 +76,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # A chain must not end on a synchronizer's first stage, where the
-# crossing check would see the scan output as a second reader. The flop
-# nearest the end that is no such stage moves to the end instead.
-proc may_end {inst} {
-  foreach pattern $::env(SCAN_NOT_LAST) {
-    if {[string match $pattern [$inst getName]]} {
-      return 0
+# crossing check would see the scan output as a second reader. Such a
+# flop is moved one place up its chain.
+set order [lmap chain $order {
+  set last [lindex $chain end]
+  foreach pattern $env(SCAN_NOT_LAST) {
+    if {[string match $pattern [$last getName]]} {
+      set chain [linsert [lrange $chain 0 end-1] end-1 $last]
+      break
     }
   }
-  return 1
-}
-
-set order [lmap chain $order {
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {[may_end [lindex $chain $index]]} break
-  }
-  if {$index < 0} {
-    error "scan stitch: every flop of a chain is a synchronizer's first stage"
-  }
-  concat [lreplace $chain $index $index] [list [lindex $chain $index]]
+  set chain
 }]
 
 # Wiring
