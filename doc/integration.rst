@@ -6,7 +6,10 @@ Crewel-DQC is delivered as one hard macro, ``dqc_top``, with a die of
 ``dqc_lane`` and the top's own logic, and it is built at the long-life
 grade for a 1.067 GHz core clock (937 ps) and, from release 1.2, in a
 second grade for 1.2 GHz (833 ps) in the same slot (`The 1.2 GHz grade`_).
-The sections after that one give the 1.067 GHz grade's figures. The chip places it between the NTT
+Release 2.0 lays it out again, at 1.067 GHz, as a 364.986 x 442.53 um macro
+for the second chip's portrait slot (`Release 2.0: the vertical-spine
+floorplan`_). The sections after those give the first floorplan's
+1.067 GHz figures. The chip places it between the NTT
 cluster's DMA, which drives its load port on the west edge, and the
 Merkle-hash engines, which take results from its result port on the east
 edge. Firmware reaches it over APB on the north edge, and the tester reaches
@@ -125,6 +128,54 @@ one revision cell to its neighbour, and uses the spares as the Crewel-DQC
 plan describes (section What a metal-only change may touch): every metal
 and via layer may change, and no cell may be added, moved, resized or
 removed. The spare inventory of each routed level lists what is there.
+
+Release 2.0: the vertical-spine floorplan
+-----------------------------------------
+
+Release 2.0 is the block for the second chip's portrait slot, at most
+366 x 444 um between its NTT cluster to the south and its Merkle-hash
+engines to the north. Function, registers, ``ID`` (0x44514303), firmware
+rules, port budgets and grade are release 1.4.1's at 1.067 GHz, and
+everything below about them holds. The layout is another: the figures in
+this section replace the later sections' outline, pins, keep-out, clock
+entry and bumps for this floorplan, which are the first floorplan's.
+
+.. list-table:: Vertical-spine abstract (``build/vspine/dqc_top/views/dqc_top.lef``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 364.986 x 442.53 um (W x H)
+   * - ``load_*`` (264)
+     - south edge, M5 and M7, x from 158.65 to 186.11 um
+   * - ``result_*`` (130)
+     - north edge, M5 and M7, x from 167.68 to 186.58 um
+   * - ``clk``
+     - west edge, M6, y = 221.200 um, in the middle channel
+   * - ``rst_n``, ``pclk``, ``presetn``, ``apb_*`` (85)
+     - west edge, M4 and M6, y from 215.76 to 226.52 um
+   * - ``scan_*`` (71)
+     - east edge, M4 and M6, in the three channels: 16 pins at y 104 to
+       116 um (lanes 0 and 4), 23 at y 215 to 227 um (lanes 1 and 5, the
+       top's chains 32 to 34 and ``scan_en``), 32 at y 327 to 338 um
+       (lanes 2, 6, 3 and 7)
+   * - Keep-out for the monitor
+     - x 167.49 to 197.49 um, y 280 to 310 um, clear of M1 to M7; M8 and M9
+       may cross it
+   * - Bumps
+     - 63 VDD pads from (19.993, 8.765) um and 63 VSS pads from
+       (44.993, 33.765) um, each on a 50-um grid, 16-um pads on M9
+   * - Scan
+     - 35 chains as in `Scan`_: chains 0 to 31 through the lanes (4 a lane),
+       32 and 33 of 2,500 flops on ``clk``, 34 of 246 on ``pclk``
+
+The views have the first floorplan's file names under
+``build/vspine/dqc_top/views/`` and ``build/vspine/dqc_lane/views/``, built
+by ``make vspine-top``. ``make check-vspine-views`` reads them back with
+this section's edges, keep-out and clock pin; its one miss is listed in
+doc/release.rst. The abstract does not drop into the first floorplan's
+slot, and release 1.4.1's does not drop into this one.
 
 Release 1.4.1
 -------------

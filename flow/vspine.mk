@@ -328,6 +328,9 @@ signoff-vspine-top-timing: vspine-top signoff/dqc_top_vspine.bumps.toml
 # Own checks of both levels, as the first floorplan's
 # The floorplan checks hold each placed level to its plan, and the top's
 # routed level too, for the keep-out and the lane pins on the top's tracks.
+# That one reads the top before the spares, whose scan flops stay off the
+# chains; the final top's GDS is checked clear of the keep-out when it is
+# written.
 VS_LANE_FINAL_SDC := --sdc func=$(VS_LANE_SDC) --sdc shift=$(VS_SRC)/constraints/dqc_lane.shift.sdc
 VS_TOP_FINAL_SDC := --sdc func=$(VS_TOP_SDC) --sdc shift=$(VS_SRC)/constraints/dqc_top.shift.sdc
 VS_LANE_VIEW_ARGS := --lef $(VS_LANE_VIEWS)/dqc_lane.lef --lib '$(VS_LANE_VIEWS)/dqc_lane.%c.lib'
@@ -369,7 +372,7 @@ checks-vspine-top: vspine-top
 	  --leaves $(VS_CHECKS)/dqc_top.leaves.csv --chains $(VS_CHECKS)/dqc_top/chains.txt
 	python3 scripts/check_floorplan.py top_vspine $(VS_TOP)/place.def --flow flow/vspine/top \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(VS_TOP_LEF)) --off-chain '$(TOP_SCAN_EXCLUDE)'
-	python3 scripts/check_floorplan.py top_vspine $(VS_TOP)/change.def --flow flow/vspine/top \
+	python3 scripts/check_floorplan.py top_vspine $(VS_TOP)/eco.def --flow flow/vspine/top \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(VS_TOP_LEF)) --off-chain '$(TOP_SCAN_EXCLUDE)'
 
 checks-vspine-flat: vspine-top
@@ -403,4 +406,11 @@ SIGNOFF_CHAIN_vspine_build := vspine-top
 SIGNOFF_CHAINS += release20 release20_checks
 SIGNOFF_CHAIN_release20 := signoff-vspine-lane signoff-vspine-top
 SIGNOFF_CHAIN_release20_checks := check-vspine-floorplan checks-vspine-lane checks-vspine-top checks-vspine-flat check-vspine-views
+# CI: the floorplan check of both placed levels, and the early sign-off of
+# each on its placed DEF
+.PHONY: ci-vspine-early
+ci-vspine-early: $(VS_LANE)/place.odb $(VS_TOP)/place.odb signoff/dqc_top_vspine.bumps.toml
+	$(VS_LANE_SIGNOFF) --early $(VS_LANE)/place.def
+	$(VS_TOP_SIGNOFF) --early $(VS_TOP)/place.def
+CI_TARGETS += check-vspine-floorplan ci-vspine-early
 endif
