@@ -1677,27 +1677,32 @@ meet the lane's M5 straps, as in the first lane, so no rotation is needed.
      - the keep-out's span (280 to 310 um) less row 2's origin (227.136 um),
        with 2 um either side
    * - Pins below the clear stretch
-     - 134 in 261 slots, M6 only
-     - loads and ``clk`` (y 1.23 to 50.51 um)
+     - 134 in 219 slots, M6 only
+     - loads and ``clk`` (y 1.23 to 50.38 um)
    * - Pins above it
-     - 160 in 198 slots, M4 and M6
+     - 160 in 188 slots, M4 and M6
      - results, control, status and scan (y 85.01 to 98.36 um)
 
 Every signal pin stands on the east edge, on M4 or M6, centred on a track
 of its layer (M4 at 0.012 + 0.048k um, M6 at 0.016 + 0.064k um), on every
 second track. In front of the column buffers, which obstruct M1 to M4, pins
 use M6 only. Above them (y over 85.6 um) both layers are used. M6 pins keep
-0.3 um clear of the M6 supply straps (0.288 um wide, centred every 2.7 um).
+0.3 um clear of the M6 supply straps (0.576 um wide, centred every 2.7 um).
 The loads take the stretch below the clear one, with ``clk`` on M6 at its
-top (y = 50.384 um), and the results, control, status and scan pins the
+top (y = 50.256 um), and the results, control, status and scan pins the
 stretch above it. Each group is spread evenly over its stretch, and the
 floorplan fails if a group does not fit. The east column of the top mirrors
 the lane in x only, so its pins face west and keep their y.
 
-The lane's grid is the first lane's: M1 and M2 rails, M5 straps north to
-south and M6 straps east to west, 5.4 um apart for each rail, and the M6
-straps are the lane's supply pins. The lane routes on M1 to M6, with its
-clock tree on M5 and M6 from the clock pin.
+The lane's grid is the first lane's, M1 and M2 rails, M5 straps north to
+south and M6 straps east to west, 5.4 um apart for each rail, but for the
+width of the M6 straps, which are the lane's supply pins. The landscape
+lane has 18 of them a rail, 152 um long, where the first lane had 28 of
+97 um, so each carries half as much again of the lane's current to the
+top's M7 straps that cross it every 5.4 um. At the first lane's 0.288 um
+the top's static drop read 2.1% at the lanes' centres against its 1.7%
+share, so they are 0.576 um wide (runs/release-2.0.rst). The lane routes
+on M1 to M6, with its clock tree on M5 and M6 from the clock pin.
 
 Top
 ~~~
@@ -1789,7 +1794,11 @@ wire or via of the block lies in it.
        north end of its pin edge
 
 Each top port is registered next to its edge, and every port has a buffer
-beside its pin. The APB block, its side of the crossings and the revision
+beside its pin. The buffer step passes over an input whose wire the
+timing-driven global placement has already buffered, and on the spine that
+buffer can stand 80 um from the pin, so the place stage gives each such
+input a buffer at its pin; without it the top's timing view read the load
+inputs' hold 3.1 ps kinder than the routed top. The APB block, its side of the crossings and the revision
 cells stand with their ports at the west end of the middle channel, whose
 rows are about 150 x 10 um.
 
@@ -1809,8 +1818,8 @@ runs on M5 and M6 from its clock pin.
 The budget is the first floorplan's: 300 ps from the port to the lane clock
 pins, 250 ps inside a lane, insertion at most 595 ps and skew at most 100 ps
 across both levels, 75 ps of clock transition at every corner, and the
-trunk report clean at each level. The lane clock pins stand at y = 54.4,
-166.0, 277.5 and 389.1 um, at most 168 um along the spine from the root,
+trunk report clean at each level. The lane clock pins stand at y = 54.3,
+165.8, 277.4 and 388.9 um, at most 168 um along the spine from the root,
 so the port-to-pin path is about 178 + 168 um against the first
 floorplan's 181 + 214 um, and the top's share fits. Inside the lane the
 farthest register is about 185 um from the pin.

@@ -64,7 +64,7 @@ $(VS_LANE)/$(1).odb: $(VS_LANE)/$(1).inputs
 endef
 
 $(eval $(call vs_lane_stage,floorplan,$(VS_LANE_SYNTH)/dqc_lane.v,flow/vspine/lane/floorplan.tcl))
-$(eval $(call vs_lane_stage,pdn,$(VS_LANE)/floorplan.odb,flow/lane/pdn.tcl))
+$(eval $(call vs_lane_stage,pdn,$(VS_LANE)/floorplan.odb,flow/vspine/lane/pdn.tcl))
 $(eval $(call vs_lane_stage,scan,$(VS_LANE)/pdn.odb,flow/common/scan_swap.tcl))
 $(eval $(call vs_lane_stage,gplace,$(VS_LANE)/scan.odb,flow/lane/gplace.tcl))
 $(eval $(call vs_lane_stage,stitch,$(VS_LANE)/gplace.odb,flow/vspine/scan_stitch.tcl))

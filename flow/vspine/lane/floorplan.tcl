@@ -93,7 +93,7 @@ tapcell -tapcell_master $tap -endcap_master $tap -distance 20 \
 # Every signal pin stands on the east edge, centred on a track of M4 or M6,
 # on every second track of its layer. In front of the column
 # buffers, which obstruct M1 to M4, only M6 is used. M6 slots keep 0.3 um
-# clear of the M6 supply straps (0.288 um wide, centred every 2.7 um from
+# clear of the M6 supply straps (0.576 um wide, centred every 2.7 um from
 # 1.35 um above the core), which end at the core edge and would stop a wire
 # on their track. The stretch that faces the top's keep-out in row 2 stays
 # clear.
@@ -101,7 +101,7 @@ set clear_low 51.0
 set clear_high 85.0
 set strap_first [expr {$margin_y + 1.35}]
 set strap_step 2.7
-set strap_width 0.288
+set strap_width 0.576
 
 proc track_positions {layer low high} {
   set block [ord::get_db_block]

@@ -36,6 +36,37 @@ if {$pairs != 8} {
 # Every port gets a buffer of its own beside its pin.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Port buffers left out
+# The buffer step passes over an input whose wire the timing-driven global
+# placement already buffered, and on the spine such a buffer can stand far
+# from the pin (81 um on load_bcast), so the wire from the pin is long and
+# the top's timing view, which lumps it into the pin, reads its hold 3 ps
+# kinder than the routed top. Each such input gets a buffer at its pin.
+set port_buffer BUFx3_ASAP7_75t_L
+set reach [ord::microns_to_dbu 5.0]
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set name [$bterm getName]
+  if {$name in {clk pclk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set near 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+      set near 1
+    }
+  }
+  if {$near} continue
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name port_buffer_$added -net_name port_net_$added]
+  incr added
+}
+puts "place: $added input ports buffered at their pins"
 repair_design
 detailed_placement
 check_placement
