@@ -82,14 +82,15 @@ ir-early: $(LANE)/place.odb $(TOP)/place.odb
 # Everything, from a clean checkout to GDS
 # First, in turn, the steps that rebuild every release: release 1.0's lane
 # and routed top from the frozen sources, release 1.1's ECO'd top, the 1.2
-# GHz grade's lane and top, release 1.3's lanes and tops and release 1.4's
-# tops of both grades, each release shown equal to its digests, and
-# release 1.4.1's tops. Then release 1.4.1's sign-off and own checks of each
-# grade, side by side. Each step runs even when an earlier one fails, so
-# one run reports every miss, and the target fails at the end if any did.
-# A clone without release 1.0's commit fails the first step, and nothing
-# later is signed off. The earlier releases' sign-off stands in their
-# records, and make signoff-earlier runs it again.
+# GHz grade's lane and top, release 1.3's lanes and tops, release 1.4's and
+# 1.4.1's tops of both grades, each release shown equal to its digests;
+# beside them release 2.0's two levels are built from their own copy of
+# the sources. Then release 2.0's sign-off and own checks, side by side.
+# Each step runs even when an earlier one fails, so one run reports every
+# miss, and the target fails at the end if any did. A clone without release
+# 1.0's commit fails the first step, and nothing later is signed off. The
+# earlier releases' sign-off stands in their records, and make
+# signoff-earlier runs it again.
 SIGNOFF_STEPS := check-base-sources lane-final lane-views top-eco top-gds top-views check-base eco-gds eco-views
 SIGNOFF_CHAINS :=
 BUILD_CHAINS :=

@@ -407,9 +407,9 @@ SIGNOFF_CHAINS += release20 release20_checks
 SIGNOFF_CHAIN_release20 := signoff-vspine-lane signoff-vspine-top
 SIGNOFF_CHAIN_release20_checks := check-vspine-floorplan checks-vspine-lane checks-vspine-top checks-vspine-flat check-vspine-views
 # CI: the floorplan check of both placed levels, and the early sign-off of
-# each on its placed DEF
+# each on its placed DEF. The top's reads the lane's views of every corner.
 .PHONY: ci-vspine-early
-ci-vspine-early: $(VS_LANE)/place.odb $(VS_TOP)/place.odb signoff/dqc_top_vspine.bumps.toml
+ci-vspine-early: $(VS_LANE)/place.odb $(VS_TOP)/place.odb $(VS_LANE_VIEW_FILES) signoff/dqc_top_vspine.bumps.toml
 	$(VS_LANE_SIGNOFF) --early $(VS_LANE)/place.def
 	$(VS_TOP_SIGNOFF) --early $(VS_TOP)/place.def
 CI_TARGETS += check-vspine-floorplan ci-vspine-early

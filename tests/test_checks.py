@@ -494,3 +494,15 @@ def test_spare_inventory_fails_without_its_leaf_table(tmp_path):
     code, output = spare_inventory(tmp_path, "--level", "top", "--leaves", tmp_path / "missing.csv")
     assert code == 1
     assert "FAIL: [Errno 2] No such file or directory" in output
+
+
+def test_views_readback_holds_the_first_abstract_to_the_vertical_spine_edges(tmp_path):
+    lef = tmp_path / "dqc_top.lef"
+    text = (CASES / "views" / "dqc_top_keepout.lef").read_text()
+    lef.write_text(text.replace("     RECT  288 178 294 184 ;\n", ""))
+    code, output = run(tmp_path, "scripts/views_readback.sh", "--lef", lef, "--steps", "layout",
+                       "--floorplan", "vspine")
+    assert code == 1
+    assert "load pins off the south edge or its layers" in output
+    assert "scan pins off the east edge or its layers" in output
+    assert "clk is not on M6 within 6 um of y = 221.2 um" in output
