@@ -1,6 +1,100 @@
 Crewel-DQC releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is the block for the second chip's portrait slot, a new
+base-layer implementation of both levels in a second floorplan: the lane
+laid out again in a landscape outline of 154.44 x 99.63 um with its pins
+on the spine-facing short edge, and the top of 364.986 x 442.53 um with
+the lanes in four rows of two on a vertical spine, loads entering at the
+south edge and results leaving at the north edge. Function, ``ID``
+0x44514303, sources, constraints and bench are release 1.4's at the
+1.067 GHz grade, and every target of that grade holds but the outline,
+the edges and the keep-out's place. Crewel-DQC plan, Release 2.0, derives
+the floorplan, and the integration notes give the new abstract.
+
+Build
+~~~~~
+
+``flow/vspine.mk`` builds both levels from a copy of release 1.4's
+sources: the lane from release 1.0's lane netlist, which synthesis of the
+copy gives byte for byte, the top from a synthesis of release 1.4's
+sources against the new lane's views. Each level runs every stage of the
+first floorplan, from its own floorplan script on, then release 1.3's
+engineering-change stage adds spares on the routed level, and the views
+are written from that database. ``make vspine-top`` builds the whole
+release, both levels to GDS and views, in about four minutes. Releases
+1.0 to 1.4.1 rebuild exactly (``make check-kept141`` compares 32 files of
+both grades' release 1.4.1 tops and views with runs/release-1.4.1.sha256).
+The first floorplan's frozen scripts stay as they are: the lane's grid
+(0.576-um M6 straps) and the scan stitch (a chain never ends on a
+synchronizer's first stage) are copies of the release's own in
+``flow/vspine/``.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+a1a10f2, with an empty build folder, rebuilt releases 1.0 to 1.4.1 with
+their digests equal, built release 2.0 from its sources and gave SIGNOFF
+PASS on ``dqc_lane_vspine`` (28 checks: setup +35.9 ps, hold +9.2 ps, drop
+0.54% and 0.48%, 39.4 mW) and on ``dqc_top_vspine`` (29 checks: setup
++23.2 ps, hold +9.6 ps, drop 1.68% and 1.62% against 1.7%, 325.6 mW, die
+364.986 x 442.53 um within the slot). Every own check of release 2.0
+passed, and the run needed nothing by hand (85 minutes). ``signoff run --release`` then passed on both (29 and 30 checks, the record compared) from commit 599fa7d, which adds the run's record
+(runs/signoff.rst).
+
+What changed
+~~~~~~~~~~~~
+
+- Lane: the inverse-denominator ring and the weight table at the west
+  edge, both mirrored so that their pins face east, the datapath between
+  the weight table and the column buffers, which stand at the east pin
+  edge. The 294 signal pins stand on M4 and M6 on the east edge, on every
+  second track, loads and ``clk`` below the stretch from 51 to 85 um that
+  faces the top's keep-out, results, control and scan above it.
+- Top: lanes at y = 4.032 + 111.552 r um, on the 0.192-um grid where every
+  lane pin falls on a top track; the east column mirrored; the spine from
+  x = 158.49 to 206.49 um; the keep-out at x 167.49 to 197.49 um and y 280
+  to 310 um; ``clk`` on the west edge in the middle channel, its trunk
+  along that channel to the spine centre, then the tree along the spine.
+- Spares: 24 clusters in the lane (52.65% to 52.97%) and 24 at the top,
+  by release 1.3's stage on each routed level. The revision cells come
+  from release 1.4's sources (0x03), each pair side by side.
+- Power: the lane's M6 supply straps, which are its pins, are 0.576 um
+  wide, twice the first lane's, which holds the top's drop at 1.55% and
+  1.62% of its 1.7%.
+- Ports: every top input has a buffer beside its pin, so the timing view
+  reads the port wires as the routed top does.
+- The vertical-spine stages stitch their scan chains with a copy of
+  release 1.0's frozen stitch script whose chain end is never a
+  synchronizer's first stage.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- ``make signoff-earlier``, which now signs off releases 1.1 to 1.4.1
+  again with their own checks (fourteen whole sign-off runs, some six hours
+  at the build machine's memory), was not run in this session.
+- The top's VDD drop reads 1.68% against its 1.7% share, 0.02% in hand; a
+  change that adds power at the lanes' centres has no room there. The
+  lane's wider M6 straps were the one change of three tried that held both
+  rails without costing the top its routing (runs/release-2.0.rst).
+- The lane takes 24 spare clusters against the first lane's 37, since its
+  repair ends at 52.65%. Every control register is within 9.0 um of one.
+- The passages beside the keep-out read 63 to 65% of their M3 and M5
+  tracks in use after routing, against about 60% in the first floorplan's
+  passages; a change that adds many wires past the keep-out has less room.
+- The top needs 1,746 hold buffers, most on the port paths, where the port
+  budget counts from a register whose early arrival is set against the
+  late one of the port register.
+- The plan review's six corrections are rows 85 to 90 of the review table,
+  which numbers its rows once across all releases.
+- Release 1.4.1's limitations that concern the function stand (the
+  interface's firmware note on revision 2).
+
 Release 1.4.1
 -------------
 

@@ -52,3 +52,9 @@ r141-dev,470b6f4 to 909ba50,both tops,release 1.4.1 stage and sign-off on the de
 signoff-clean-1.4.1,35af85f,both grades,rebuild of releases 1.0 to 1.4 and whole sign-off of release 1.4.1 with own checks (make signoff),+44.5 / +16.3,0,+7.9 / +7.5 (FF),0,0,3646 / 3657,signoff.rst (PASS on dqc_top_r141 and dqc_top_g1200_r141; 137 min; nothing by hand)
 ci-1.4.1,35af85f,both grades,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 70 min beside the clean run)
 release-1.4.1,b13bec4,both tops,signoff run --release against the clean run's record,+44.5 / +16.3,0,+7.9 / +7.5 (FF),0,0,3646 / 3657,signoff.rst (SIGNOFF PASS 31 on both)
+vspine-lane-1,0bd1c37,lane (vertical spine),final with spares,+27.6,0,+6.2 (FF),0,0,3586,release-2.0.rst (floorplan and back end; 18 clusters)
+vspine-top-1,9344148,top (vertical spine),whole sign-off on the development build,+14.4,0,+8.4 (FF),0,0,3651,release-2.0.rst (IR 2.09/2.17% against 1.7%; views read back 3.1 ps kind on load hold)
+vspine-ir-trials,a1a10f2,top (vertical spine),drop analysis on the routed top with one change each,,,,,,,release-2.0.rst (M7 2.7-um pitch 1.55/1.72% but the repair round failed routing; lane M6 0.576 um 1.57/1.64% taken)
+signoff-clean-2.0,a1a10f2,both levels (vertical spine),rebuild of releases 1.0 to 1.4.1 and whole sign-off of release 2.0 with own checks (make signoff),+35.9 / +23.2,0,+9.2 / +9.6,0,0,3586 / 3651,signoff.rst (PASS on dqc_lane_vspine and dqc_top_vspine; 85 min; nothing by hand)
+release-2.0,599fa7d,both levels (vertical spine),signoff run --release against the clean run's record,+35.9 / +23.2,0,+9.2 / +9.6,0,0,3586 / 3651,signoff.rst (SIGNOFF PASS 29 and 30; the top's first release run beside the lane's failed levels and power and was run again alone)
+ci-2.0,eb4b4ff,both floorplans,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 55 min beside the sign-off chain; the run of a1a10f2 failed on the vertical-spine top's early sign-off without the lane's TT view)

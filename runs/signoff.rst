@@ -1,15 +1,84 @@
 Sign-off of both levels
 =======================
 
-Release 1.4.1: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
-clean clone of commit 35af85f with its full history and an empty build
+Release 2.0: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
+clean clone of commit a1a10f2 with its full history and an empty build
 folder, made inside the project's workspace so that the lock is checked,
-and ``signoff run --release`` on both release 1.4.1 configurations from a
-checkout of b13bec4, which adds that run's record to 35af85f, on the same
-build. Earlier releases' runs follow below.
+and ``signoff run --release`` on both release 2.0 configurations from a
+checkout of 599fa7d, which adds that run's record to a1a10f2 and commit
+eb4b4ff's CI fix, on the same build. Earlier releases' runs follow below.
 
-Clean-checkout run of 35af85f
+Clean-checkout run of a1a10f2
 -----------------------------
+
+The run took 85 minutes and needed nothing by hand, beside a CI run of the
+same commit. The rebuild chain took 27 minutes: releases 1.0 to 1.4.1 of
+both grades were rebuilt and came out equal to their digests::
+
+    check-base: the frozen sources equal release 1.0's (commit 8cca9925abc8b575310bc2ee94df5b98cfdf5e00)
+    check-kept: 31 files of the lane, the ECO'd top and their views equal release 1.1's
+    check-kept12: 31 files of the grade's lane, top and their views equal release 1.2's
+    check-kept13: 62 files of both grades' release 1.3 lanes, tops and views equal release 1.3's
+    check-kept14: 34 files of both grades' release 1.4 tops and views equal release 1.4's
+    check-kept141: 32 files of both grades' release 1.4.1 tops and views equal release 1.4.1's
+
+Beside it, release 2.0's two levels were built from the RTL to their views
+in 3.3 minutes (peak 2.0 GB). Then the sign-off chain and the own checks
+ran side by side under scripts/run_chains.py against the 40-GB budget; the
+lane's run took 15.6 minutes (peak 10.4 GB) and the top's 47.3 (13.0 GB),
+now in runs/memory.csv::
+
+    SIGNOFF PASS dqc_lane_vspine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_vspine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: every step passed
+
+From the reports::
+
+    figures: ... power_mw=39.354 ... setup_slack_ns=0.035913 hold_slack_ns=0.009221          dqc_lane_vspine
+    figures: ... die_area_um2=1.6152e+05 ... power_mw=325.58 ... setup_slack_ns=0.023209 hold_slack_ns=0.009599 ... row_cycles_scaled=880   dqc_top_vspine
+    ir Percentage drop: 0.54 % (VDD), 0.48 % (VSS)                                             dqc_lane_vspine, limit 0.8
+    ir Percentage drop: 1.68 % (VDD), 1.62 % (VSS)                                             dqc_top_vspine, limit 1.7
+    PASS  goals        3 of 3 items passed                                                     die width, height, row cycles
+    PASS  drc          3 of 3 items passed, 2830 s
+        note: the deck ran on 333 of the die's 1665 windows; --seed draws others
+    PASS  levels       1 of 1 items passed
+
+The own checks (``release20_checks.log``) all passed; their figures are in
+runs/release-2.0.rst.
+
+CI (``.ci/run`` on a shallow clone of eb4b4ff with an empty HOME) passed in
+55 minutes beside the sign-off chain, over the 20-minute aim and within
+180. Its first run, of a1a10f2, failed at its last target: the
+vertical-spine top's early sign-off found no TT view of the lane, which CI
+had not built (``error run: corner TT: there is no file
+build/vspine/dqc_lane/views/dqc_lane.TT.lib``); eb4b4ff makes it wait for
+the lane's views of every corner.
+
+Release runs from 599fa7d
+-------------------------
+
+``signoff run --release`` ran on the clean run's build from a checkout of
+599fa7d, which adds the run's record. The lane's passed with the record
+compared::
+
+    SIGNOFF PASS dqc_lane_vspine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's first release run was started beside the lane's, and failed::
+
+    fail dqc_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    fail power_mw: 10.749, recorded as 325.58 (within 6.51)
+
+The lane's release run empties and writes again the lane's run folder,
+which the top's run reads for the lane's verdict and for its power (each
+lane counts with its own run's 39.35 mW), and the top read it while it was
+being written. Run again alone, once the lane's run had finished, the top's
+passed::
+
+    SIGNOFF PASS dqc_top_vspine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+
+Release 1.4.1: clean-checkout run of 35af85f
+--------------------------------------------
 
 The run took 137 minutes and needed nothing by hand. The rebuild chain
 took 28 minutes: releases 1.0 to 1.4 of both grades were rebuilt and came
