@@ -531,10 +531,16 @@ drivers and loads are timed directly against them. In the read-back the
 routed top met the load, result and APB budgets with at least 45.3 ps of
 setup slack and 15.0 ps of hold slack, at SS and FF.
 
-The DMA must honour ``load_ready``. At the plan's workload eight lanes take
-0.28 of the port's beats at two multipliers per lane (about 9.5 GB/s) and
-0.56 at four. ``result_ready`` may be held low for any time, and the block
-then stops taking beats once its buffers are full.
+The DMA must honour ``load_ready``. The port takes at most one beat a cycle,
+and lane L at most one beat in 5 + 2 · (L mod 4) cycles (5 for lanes 0 and 4,
+11 for lanes 3 and 7), because the west end sends it a beat only once the
+lane has taken the one before. A broadcast beat waits for every enabled lane.
+Eight lanes fed beat by beat in turn thus take 8 beats in 11 cycles, and
+broadcast beats with all lanes enabled one in 11 cycles. At the plan's
+workload eight lanes take 0.28 of a beat a cycle at two multipliers per lane
+(about 9.5 GB/s) and 0.56 at four, both below the 8 in 11 of lanes fed in
+turn. ``result_ready`` may be held low for any time, and the block then stops
+taking beats once its buffers are full.
 
 Timing at the grade
 -------------------
@@ -685,8 +691,8 @@ may follow the last row beat at once. The block holds them until every row
 pair in flight has finished with the old tables and its results have left
 the result port. A job with a new configuration needs an apply, and the
 firmware must write APPLY only after the DMA has delivered the last beat of
-the old job, because beats offered later are taken under the new
-configuration.
+the old job, because a beat taken after ``load_ready`` has fallen belongs to
+the new configuration.
 
 Example
 ~~~~~~~

@@ -121,8 +121,8 @@ first row pair (its tables are unspecified until then).
 Before the first beat of a setup run is taken, every enabled lane finishes
 every complete row pair that it has been sent and its results leave the result
 port, so rows in flight never see the new table. Any partly loaded row pair
-is then discarded, with the lane's protocol-error bit. The load port stalls
-meanwhile.
+is then discarded, with the lane's protocol-error bit. The load port takes
+at most one more beat and then stalls.
 
 Results
 -------
@@ -161,6 +161,15 @@ breaks both address rules sets both DISABLED and ADDRESS.
 A partly loaded row pair that an apply or a setup run discards also sets the
 lane's PROTOCOL bit. The rows that complete later in the stream are
 unaffected.
+
+A beat is checked when it leaves the head of the port's input slice, where it
+can wait behind a beat for a busy lane. Its ``ERROR`` bit is set at most ten
+pclk cycles after that. The PROTOCOL bit of a discarded row pair is set at
+most eleven pclk cycles after the first beat of the setup run leaves the head,
+or after the apply switches the core to the new configuration. Both bounds
+include the wait behind an earlier report of the same bit whose handshake is
+still under way. Without such a report the bounds are four and five pclk
+cycles.
 
 Top ports
 ---------
@@ -243,7 +252,10 @@ Top ports
        and 33 the top's core chains, 34 the APB chain
 
 Every output is driven from a register. ``scan_en`` is 0 in functional
-operation.
+operation. A beat is taken only in a cycle with ``load_valid`` and
+``load_ready`` both high, so ``load_valid`` may fall, and the beat change, in
+a cycle without a transfer. ``result_valid`` and ``result_data`` hold until
+the result is taken, unless a core reset clears ``result_valid``.
 
 Registers
 ---------
@@ -276,7 +288,7 @@ that the register holds in the access's setup cycle. ``RESULTS_TARGET``,
      - RW
      - 0
      - [7:0] LANE_EN, lane L enabled by bit L. [8] APPLY: writing 1 starts
-       an apply, reads 1 while one is pending
+       an apply. Reads as STATUS.BUSY
    * - 0x008
      - ``CONFIG``
      - RW
@@ -325,18 +337,21 @@ Unlisted bits read 0 and ignore writes.
    * - Bit
      - Meaning
    * - IDLE
-     - the core holds no beat, row pair or result, and no apply is pending
+     - the core holds no beat, row pair (a partly loaded one included) or
+       result, and no apply is pending
    * - APPLIED
      - the core runs an applied configuration. It is 0 after a core reset
        until the next apply completes
    * - BUSY
-     - an apply is pending, or the core has not yet finished an apply
-       that started before an APB reset
+     - an apply is pending, the core has not yet finished an apply that
+       started before an APB reset, or an APB reset has only just ended
+       (see `Resets`_)
    * - LANE_IDLE
      - lane L holds no complete row pair, no result and no half-beat that it
        has not yet stored
 
-STATUS bits that come from the core lag it by up to five pclk cycles.
+``RESULTS`` and the STATUS bits that come from the core lag the core by up to
+five pclk cycles.
 
 .. list-table:: Access outcomes
    :header-rows: 1
@@ -512,17 +527,20 @@ Apply
 
 An apply copies ``CONFIG`` and LANE_EN into the core. While it is pending,
 BUSY and ``CTRL.APPLY`` read 1. The core takes the values in the first core
-cycle in which it sees the request, so what an APB reset does to the registers
+cycle in which it sees the request, at the third or fourth clk edge after the
+pclk edge that completes the write, so what an APB reset does to the registers
 afterwards cannot change what is applied. It then waits until every enabled
 lane has finished every complete row pair that it has been sent and its
 results have left the result port, discards any partly loaded row pair (with the lane's PROTOCOL
 bit), restarts the weight and constant tables at entry 0, and switches to the
-new configuration. BUSY then falls and APPLIED reads 1. An apply does not
-complete while results wait at a stopped result port.
+new configuration. BUSY then falls, at the fifth or sixth pclk edge after the
+switch, and APPLIED reads 1. An apply does not complete while results wait at
+a stopped result port.
 
-``load_ready`` falls one clk cycle after the core takes the values and stays
-low until the core has seen the request fall, which is before BUSY falls.
-Beats taken before ``load_ready`` falls belong to the old configuration.
+``load_ready`` falls one clk cycle after the core takes the values, at the
+fourth or fifth clk edge after the write, and stays low until the core has
+seen the request fall, which is before BUSY falls. Beats taken before
+``load_ready`` falls belong to the old configuration.
 
 After an APB reset, BUSY reads 1 until the core has finished any apply that
 it had started. Writes to ``CTRL`` and ``CONFIG`` are refused meanwhile, so
@@ -564,7 +582,9 @@ and an access in progress then waits. ``apb_irq`` falls one edge later, at the
 fourth or fifth pclk edge after ``presetn`` falls, and is undefined until
 then, also when a shortest ``presetn`` has already risen. After ``presetn``
 rises, an access that was waiting or that starts in the first cycle completes
-at the fourth or fifth pclk edge. During an APB reset alone the core keeps
+at the fourth or fifth pclk edge. Until the fifth or sixth pclk edge after
+``presetn`` rises, STATUS reads BUSY 1 and its other bits 0, so writes to
+``CTRL`` and ``CONFIG`` are refused. During an APB reset alone the core keeps
 working: rows, results and the applied configuration are unaffected, and an
 apply that the core had taken is completed. An error reported during the APB
 reset sets its bit once the reset ends. An error whose report was under way
@@ -574,7 +594,10 @@ At power-up, or whenever both resets start together, ``rst_n`` must stay low
 until at least four pclk cycles after ``presetn`` fell, besides its own
 minimum. The core's side of the apply crossing samples the APB side's request
 as soon as the core leaves reset, and the request is only known once the APB
-reset has taken hold.
+reset has taken hold. When an APB reset takes hold during a core reset, an
+apply that the core had not finished is carried out again only if its request
+still stands when the core samples it after its reset. Otherwise it is lost,
+BUSY falls and APPLIED reads 0.
 
 No port completes a transfer while the logic behind it is in reset.
 
@@ -582,9 +605,13 @@ Throughput
 ----------
 
 A lane takes two cycles per pair and about eight per offset at the end of a
-row, with two multipliers, and half of each with four. With the workload of
-the plan (P = 208, C = 112, K = 2) every lane completes a row in at most 453
-cycles at two multipliers, in steady state, while all eight lanes run.
+row, with two multipliers, and half of each with four. Every row costs about
+eight cycles more with either number, and up to eleven in the shortest rows,
+so P = C = K = 1 takes 40 cycles a row pair at two multipliers (44 at the top
+with all eight lanes) and 32 at four, against 20 and 10 from the pairs and
+offsets alone. With the workload of the plan (P = 208, C = 112, K = 2) every lane
+completes a row in at most 453 cycles at two multipliers, in steady state,
+while all eight lanes run.
 
 Lane ports
 ----------
@@ -639,11 +666,13 @@ distributor and merge, and are timed as internal paths of the top.
    * - ``stat_idle``
      - out
      - 1
-     - no complete row pair held, no result held and the load buffer empty
+     - 1 from the cycle after the lane holds no complete row pair, no result
+       and no buffered half-beat
    * - ``stat_error``
      - out
      - 1
-     - one-cycle pulse when a flush discards a partly loaded row pair
+     - high for one cycle, in the cycle after a flush that discards a partly
+       loaded row pair
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -652,12 +681,12 @@ distributor and merge, and are timed as internal paths of the top.
 The lane receives each beat as two half-beats, the first carrying bits 127:0.
 It takes only beats that the distributor has checked. A column half-beat holds
 two words and an entry half-beat one entry. ``load_ready`` and ``stat_idle``
-come from registers. ``stat_idle`` is 0 in every cycle after the lane has
-accepted a half-beat until the lane again holds no complete row pair, no
-result and no buffered half-beat. ``flush`` is given only while ``stat_idle``
-is 1 and no half-beat is offered. ``cfg_*`` change only in the cycle after a
-flush. A row pair starts when its 2K inverse entries and C column words are
-stored. Results leave in row order, even row first.
+come from registers. ``stat_idle`` is 0 from the cycle after the lane accepts
+a half-beat, and a partly loaded row pair does not hold it at 0. ``flush`` is
+given only while ``stat_idle`` is 1 and no half-beat is offered. ``cfg_*``
+change only in the cycle after a flush. A row pair starts when its 2K inverse
+entries and C column words are stored. Results leave in row order, even row
+first.
 
 The 1.2 GHz grade
 -----------------

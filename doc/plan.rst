@@ -297,7 +297,7 @@ the new.
      - 32-bit Gray count, synchronized
    * - STATUS bits
      - clk to pclk
-     - levels, synchronized (up to four pclk cycles of lag)
+     - levels, synchronized (up to five pclk cycles of lag)
    * - Core reset (release 1.1)
      - clk to pclk
      - level from the core's reset synchronizer, two-stage synchronizer that
@@ -445,9 +445,23 @@ In general, at M = 4 a row pair takes 2P + 8K cycles and eight lanes need
 share is at most 1, and it is exactly 1 whenever each column is opened at a
 single offset (P = C, a multiple of 4), whatever K is. Very small jobs, where
 the rounding up to whole beats dominates, need more than the port (P = C =
-K = 1 at M = 4 needs 16 beats in 10 cycles). Such jobs run at the port's rate,
+K = 1 at M = 4 needs 16 beats in the ideal 10 cycles). Such jobs run at the port's rate,
 correctly but below the lanes' ideal. At M = 2 each share is half as large,
 so no job fills the port. The largest share is then 0.8, at P = C = K = 1.
+
+These shares are of a port that takes a beat in every cycle, over the ideal
+row pair time. The input slice can do that, but the lanes' credits limit it.
+Each lane has one parking register, and the west end holds one credit for it,
+which it spends on a beat and gets back once the lane has taken both halves.
+Lane L therefore takes at most one beat in 5 + 2 · (L mod 4) cycles, one in 5
+for lanes 0 and 4 and one in 11 for lanes 3 and 7, and a broadcast beat waits
+for the credits of every enabled lane. Eight lanes fed beat by beat in turn
+take 8 beats in 11 cycles (0.73 of the port), and broadcast beats with all
+eight lanes enabled go at one in 11 cycles. At M = 4 a job whose share is
+above 0.73 runs at that rate instead, so P = C = 112 with K = 2 (share 1)
+takes 330 cycles a row pair against the lane's 256, while the workload's 0.56
+is not held. At M = 2 no job is held, because a row pair takes a lane more
+than 11 cycles for each of its beats.
 
 Sizing
 ------
