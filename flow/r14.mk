@@ -16,12 +16,12 @@ R14_START := $(R13_TOP)/change
 # core-reset bench among them, so the copy holds grades/ as well.
 R14_COPIED := rtl tb constraints designs grades
 
-# $(call r14_sources,folder,patches before release 1.3's,copied folders)
+# $(call r14_sources,folder,patches before release 1.3's,copied folders[,patches after release 1.4's])
 define r14_sources
 	rm -rf $(1).new
 	mkdir -p $(1).new
 	cp -r $(3) $(1).new/
-	for patch in $(2) $(R13_PATCH) $(R14_PATCH); do patch -d $(1).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	for patch in $(2) $(R13_PATCH) $(R14_PATCH) $(4); do patch -d $(1).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -i -e 's#"\(rtl\|tb\|constraints\)/#"$(1)/\1/#' $(1).new/designs/*.json
 	sed -i -e 's#^source constraints/dqc_\(top\|lane\)\.#source $(1)/constraints/dqc_\1.#' $(1).new/constraints/dqc_*.sdc
 	touch $(1).new/.applied

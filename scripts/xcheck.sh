@@ -2,12 +2,18 @@
 # Four-state reset check of dqc_top: no control output is unknown after reset
 set -euo pipefail
 
-usage="usage: $0 [--netlist FILE]... | [--files FILE...]
-(without arguments, the RTL)"
+usage="usage: $0 [--apb-reset-cycles N] [--apb-outputs-at-release] [--netlist FILE]... | [--files FILE...]
+(without files or netlists, the RTL)
+  --apb-reset-cycles N      hold presetn for N pclk cycles (2 unless given)
+  --apb-outputs-at-release  APB reset alone first, with rst_n low: apb_pready,
+                            apb_pslverr and apb_irq must be 0 from the last pclk
+                            edge that samples presetn low"
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlists=()
 files=()
+plusargs=()
+at_release=0
 
 absolute() {
   case "$1" in
@@ -19,7 +25,13 @@ absolute() {
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlists+=("$(absolute "$2")"); shift 2 ;;
-    --files) shift; while [ $# -gt 0 ]; do files+=("$(absolute "$1")"); shift; done ;;
+    --files) shift; while [ $# -gt 0 ] && [ "${1#--}" = "$1" ]; do files+=("$(absolute "$1")"); shift; done ;;
+    --apb-reset-cycles)
+      case "${2:-}" in
+        '' | *[!0-9]*) echo "xcheck: --apb-reset-cycles needs a number of cycles" >&2; exit 1 ;;
+      esac
+      plusargs+=("+apb_reset_cycles=$2"); shift 2 ;;
+    --apb-outputs-at-release) plusargs+=(+apb_outputs_at_release); at_release=1; shift ;;
     *) echo "xcheck: unknown argument $1" >&2; echo "$usage" >&2; exit 1 ;;
   esac
 done
@@ -66,11 +78,14 @@ done
 echo "read ${#files[@]} source files of dqc_top, from ${files[0]} to ${files[-1]}"
 log=$work/xcheck.log
 status=0
-tools/hooks/simulate.sh "${options[@]}" --top xcheck_tb --seed 1 "${files[@]}" scripts/xcheck_tb.sv \
+tools/hooks/simulate.sh "${options[@]}" --top xcheck_tb --seed 1 "${files[@]}" scripts/xcheck_tb.sv "${plusargs[@]}" \
   >"$log" 2>&1 || status=$?
-grep -e 'unknown' -e 'XCHECK PASS' -i -e 'error' "$log" | head -40 || true
+grep -e 'unknown' -e 'XCHECK PASS' -e 'pclk edge' -i -e 'error' "$log" | head -40 || true
 if [ $status -ne 0 ] || ! grep -q 'XCHECK PASS' "$log"; then
   echo "FAIL: control outputs of dqc_top after reset (exit $status, log $log)"
   exit 1
+fi
+if [ $at_release -eq 1 ]; then
+  echo "PASS: APB outputs of dqc_top are 0 from the last pclk edge of the APB reset"
 fi
 echo "PASS: control outputs of dqc_top are known after reset"

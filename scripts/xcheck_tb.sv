@@ -4,6 +4,7 @@
 module xcheck_tb;
 
   localparam int Cycles = 200;
+  localparam int ApbCycles = 20;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -68,6 +69,9 @@ module xcheck_tb;
 
   initial begin
     int unsigned unknown;
+    int unsigned apb_wrong;
+    int apb_reset_cycles;
+    bit apb_outputs_at_release;
 
     // Idle handshakes, and data that nothing may read while they are idle
     load_valid = 1'b0;
@@ -84,21 +88,58 @@ module xcheck_tb;
     scan_en = 1'b0;
     scan_in = 'x;
 
+    apb_reset_cycles = 2;
+    void'($value$plusargs("apb_reset_cycles=%d", apb_reset_cycles));
+    apb_outputs_at_release = $test$plusargs("apb_outputs_at_release");
+    apb_wrong = 0;
+
     // Both resets from the unknown start, as at power-up
     // The APB reset is held for its minimum length, and the core reset for
     // its minimum and until four pclk cycles after the APB reset fell.
-    fork
-      begin
-        repeat (48) @(posedge clk);
-        @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (2) @(posedge pclk);
-        @(negedge pclk);
-        presetn = 1'b1;
-      end
-    join
+    if (!apb_outputs_at_release) begin
+      fork
+        begin
+          repeat (48) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (apb_reset_cycles) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+    end else begin
+      // APB reset alone, with rst_n held low meanwhile
+      // A shortest presetn may rise just before the last pclk edge that
+      // samples it low, so the APB outputs must be 0 from that edge on. Each
+      // edge is judged by the values in the half cycle before it. Without an
+      // access or an enabled interrupt nothing may set them afterwards.
+      fork
+        begin
+          repeat (apb_reset_cycles) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+        begin
+          repeat (apb_reset_cycles - 1) @(posedge pclk);
+          for (int edge_index = apb_reset_cycles; edge_index < apb_reset_cycles + ApbCycles; edge_index++) begin
+            @(negedge pclk);
+            for (int bit_index = 0; bit_index < 3; bit_index++) begin
+              if (controls[bit_index] !== 1'b0) begin
+                if (apb_wrong < 10) begin
+                  $display("%s is %b at pclk edge %0d, with presetn low for pclk edges 1 to %0d", names[bit_index],
+                           controls[bit_index], edge_index, apb_reset_cycles);
+                end
+                apb_wrong++;
+              end
+            end
+          end
+        end
+      join
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
 
     unknown = 0;
     for (int cycle = 0; cycle < Cycles; cycle++) begin
@@ -113,9 +154,12 @@ module xcheck_tb;
       end
     end
 
+    if (apb_wrong != 0) begin
+      $error("%0d APB outputs away from 0 from pclk edge %0d of the APB reset", apb_wrong, apb_reset_cycles);
+    end
     if (unknown != 0) begin
       $error("%0d unknown control outputs in %0d cycles after reset", unknown, Cycles);
-    end else begin
+    end else if (apb_wrong == 0) begin
       $display("XCHECK PASS: %0d cycles after reset with known control outputs", Cycles);
     end
     $finish;
