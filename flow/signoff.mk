@@ -84,8 +84,9 @@ ir-early: $(LANE)/place.odb $(TOP)/place.odb
 # and routed top from the frozen sources, release 1.1's ECO'd top, the 1.2
 # GHz grade's lane and top, release 1.3's lanes and tops, release 1.4's and
 # 1.4.1's tops of both grades, each release shown equal to its digests;
-# beside them release 2.0's two levels are built from their own copy of
-# the sources. Then release 2.0's sign-off and own checks, side by side.
+# beside them release 2.1's two levels are built from their own copy of
+# the sources. Then release 2.1's sign-off and own checks, side by side,
+# with release 1.4.1's 1.067 GHz top timed under release 2.1's bound.
 # Each step runs even when an earlier one fails, so one run reports every
 # miss, and the target fails at the end if any did. A clone without release
 # 1.0's commit fails the first step, and nothing later is signed off. The
@@ -138,7 +139,7 @@ signoff:
 	  echo "make signoff: stopped: release 1.1 is built only on release 1.0's own sources"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	$(call run_chains,rebuild,common $(BUILD_CHAINS))
-	$(call run_chains,release20,$(SIGNOFF_CHAINS))
+	$(call run_chains,release21,$(SIGNOFF_CHAINS))
 	@$(MAKE) --no-print-directory signoff-verdict VERDICT_CHAINS="common $(BUILD_CHAINS) $(SIGNOFF_CHAINS)"
 
 # Every earlier release's sign-off and own checks again, on the rebuilt

@@ -1,9 +1,9 @@
-# Release 2.0: the vertical-spine floorplan of both levels
-# Release 1.4's sources in a new layout of both levels for the second chip's
-# portrait slot. The stages after each floorplan are the first floorplan's
-# scripts, and spares come from release 1.3's stage. The release has a copy
-# of the sources of its own, so that make signoff builds it beside the
-# rebuild of the earlier releases.
+# Release 2.1: the vertical-spine floorplan of both levels
+# Release 1.4's sources with release 2.1's patch, in a layout of both levels
+# for the second chip's portrait slot. The stages after each floorplan are
+# the first floorplan's scripts, and spares come from release 1.3's stage.
+# The release has a copy of the sources of its own, so that make signoff
+# builds it beside the rebuild of the earlier releases.
 
 ifeq ($(GRADE),)
 VSPINE := $(BUILD)/vspine
@@ -14,17 +14,19 @@ VS_THREADS := 8
 $(VSPINE)/%: override private THREADS := $(VS_THREADS)
 
 # Sources
-# Release 1.4's patches applied to a copy, as flow/r14.mk makes it. They
-# leave the lane's sources as release 1.0 had them.
+# Release 1.4's patches applied to a copy, as flow/r14.mk makes it, then
+# release 2.1's, which mends the lane's tables, the APB interrupt's reset
+# and the result count's bound.
+R21_PATCH := eco/release-2.1.patch
 VS_SOURCES = $(sort $(shell find $(R14_COPIED) -type f))
 
 $(VS_SRC).inputs: FORCE
-	$(call stamp,$(ECO_PATCH) $(R13_PATCH) $(R14_PATCH) $(VS_SOURCES),)
+	$(call stamp,$(ECO_PATCH) $(R13_PATCH) $(R14_PATCH) $(R21_PATCH) $(VS_SOURCES),)
 
 # The grade's settings are sourced from the copy too, since synthesis reads
 # an SDC's sources only from beside it.
 $(VS_SRC)/.applied: $(VS_SRC).inputs
-	$(call r14_sources,$(VS_SRC),$(ECO_PATCH),$(R14_COPIED))
+	$(call r14_sources,$(VS_SRC),$(ECO_PATCH),$(R14_COPIED),$(R21_PATCH))
 	sed -i -e 's#^source constraints/grade\.tcl#source $(VS_SRC)/constraints/grade.tcl#' $(VS_SRC)/constraints/dqc_*.sdc
 	! grep -l '^source constraints/' $(VS_SRC)/constraints/dqc_*.sdc
 
@@ -68,10 +70,11 @@ $(eval $(call vs_lane_stage,pdn,$(VS_LANE)/floorplan.odb,flow/vspine/lane/pdn.tc
 $(eval $(call vs_lane_stage,scan,$(VS_LANE)/pdn.odb,flow/common/scan_swap.tcl))
 $(eval $(call vs_lane_stage,gplace,$(VS_LANE)/scan.odb,flow/lane/gplace.tcl))
 $(eval $(call vs_lane_stage,stitch,$(VS_LANE)/gplace.odb,flow/vspine/scan_stitch.tcl))
-$(eval $(call vs_lane_stage,repair,$(VS_LANE)/stitch.odb,flow/lane/repair.tcl))
+$(eval $(call vs_lane_stage,repair,$(VS_LANE)/stitch.odb,flow/vspine/lane/repair.tcl flow/common/port_buffers.tcl))
 $(eval $(call vs_lane_stage,place,$(VS_LANE)/repair.odb,flow/lane/place.tcl))
 $(eval $(call vs_lane_stage,cts,$(VS_LANE)/place.odb,flow/lane/cts.tcl flow/common/scenes.tcl))
-$(eval $(call vs_lane_stage,groute,$(VS_LANE)/cts.odb,flow/lane/groute.tcl flow/common/scenes.tcl flow/common/trunk_nets.tcl tools/hooks/net_layers.tcl))
+$(eval $(call vs_lane_stage,memory_clocks,$(VS_LANE)/cts.odb,flow/vspine/lane/memory_clocks.tcl))
+$(eval $(call vs_lane_stage,groute,$(VS_LANE)/memory_clocks.odb,flow/lane/groute.tcl flow/common/scenes.tcl flow/common/trunk_nets.tcl tools/hooks/net_layers.tcl))
 $(eval $(call vs_lane_stage,route,$(VS_LANE)/groute.odb,flow/lane/route.tcl))
 $(eval $(call vs_lane_stage,final,$(VS_LANE)/route.odb,flow/lane/eco.tcl flow/common/scenes.tcl, \
   ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN)))
@@ -114,9 +117,11 @@ $(eval $(call vs_lane_report,final))
 # Spares on the routed lane
 # Release 1.3's stage adds the clusters to the final lane with its cells
 # locked, as many as fit under 52.98%, over the datapath between the weight
-# table and the column buffers.
+# table and the column buffers. Release 2.1's lane leaves room for 10, and
+# with 4 of them on an even grid over the datapath a control register was
+# 15.5 um from the nearest, so every cluster goes to the control registers.
 VS_LANE_SPARES = SPARE_PREFIX=spare_ SPARE_LOGIC_VT=R SPARE_FLOP_VT=R FILL_VTS='$(VT_FLAVOURS)' \
-  SPARE_STRONG= SPARE_REGION=strip SPARE_UTILIZATION=52.98 SPARE_CONTROL_SHARE=0.6 \
+  SPARE_STRONG= SPARE_REGION=strip SPARE_UTILIZATION=52.98 SPARE_CONTROL_SHARE=1.0 \
   SPARE_CONTROL='u_sequencer.* u_rowend.* u_results.*'
 VS_STAGE_SCRIPTS := flow/r13/stage.tcl flow/r13/spares.tcl flow/r13/hold.tcl tools/hooks/eco_route.tcl \
   flow/common/open.tcl flow/common/save.tcl flow/common/scenes.tcl constraints/grade.tcl
@@ -205,7 +210,11 @@ $(VS_TOP)/$(1).odb: $(VS_TOP)/$(1).inputs
 	$$(VS_TOP_ENV) STAGE_IN=$(2) STAGE_OUT=$(VS_TOP)/$(1) $(strip $(4)) $$(call pnr,$(firstword $(3)),$(VS_TOP)/$(1).log)
 endef
 
-$(eval $(call vs_top_stage,floorplan,$(VS_TOP)/synth/dqc_top.v,flow/vspine/top/floorplan.tcl flow/top/pdn.tcl))
+# Release 2.1 keeps release 2.0's signal pins (flow/vspine/top/pin_plan.py
+# wrote the plan from release 2.0's floorplan).
+VS_TOP_PIN_PLAN := flow/vspine/top/release20.pins.def
+$(eval $(call vs_top_stage,floorplan,$(VS_TOP)/synth/dqc_top.v,flow/vspine/top/floorplan.tcl flow/top/pdn.tcl \
+  flow/g1200/pin_plan.tcl $(VS_TOP_PIN_PLAN),PIN_PLAN=$(VS_TOP_PIN_PLAN)))
 $(eval $(call vs_top_stage,scan,$(VS_TOP)/floorplan.odb,flow/common/scan_swap.tcl))
 $(eval $(call vs_top_stage,gplace,$(VS_TOP)/scan.odb,flow/top/global_place.tcl))
 $(eval $(call vs_top_stage,stitch_core,$(VS_TOP)/gplace.odb,flow/vspine/scan_stitch.tcl, \
@@ -308,7 +317,7 @@ vspine-top: vspine-lane $(VS_TOP)/change.odb $(VS_TOP)/dqc_top.gds $(VS_TOP_VIEW
 # Sign-off of both levels
 # The top's sign-off reads the lane's verdict, so the lane is signed off
 # first.
-VS_LANE_SIGNOFF := $(SIGNOFF) run signoff/dqc_lane_vspine.toml -D build=$(BUILD)
+VS_LANE_SIGNOFF := $(SIGNOFF) run signoff/dqc_lane_vspine.toml -D build=$(BUILD) -D design=$(VS_SRC)/designs/dqc_lane.json
 VS_TOP_SIGNOFF := $(SIGNOFF) run signoff/dqc_top_vspine.toml -D build=$(BUILD) -D design=$(VS_SRC)/designs/dqc_top.json
 VS_TIMING_CHECKS := slack,electrical,clocks,sdc,constrained,exceptions
 
@@ -336,7 +345,7 @@ VS_TOP_FINAL_SDC := --sdc func=$(VS_TOP_SDC) --sdc shift=$(VS_SRC)/constraints/d
 VS_LANE_VIEW_ARGS := --lef $(VS_LANE_VIEWS)/dqc_lane.lef --lib '$(VS_LANE_VIEWS)/dqc_lane.%c.lib'
 VS_CHECKS := $(VSPINE)/checks
 
-.PHONY: checks-vspine-lane checks-vspine-top checks-vspine-flat check-vspine-views check-vspine-floorplan
+.PHONY: checks-vspine-lane checks-vspine-top checks-vspine-flat check-vspine-views check-vspine-floorplan check-vspine-abstract
 checks-vspine-lane checks-vspine-top checks-vspine-flat check-vspine-views: export CHECK_LOGS := $(VS_CHECKS)
 
 check-vspine-floorplan: $(VS_LANE)/place.odb $(VS_TOP)/place.odb
@@ -363,8 +372,11 @@ checks-vspine-top: vspine-top
 	python3 scripts/trunk_report.py --level top $(VS_TOP)/change.def --lef $(VS_TOP_LEF)
 	python3 scripts/slvt_share.py $(VS_TOP)/change.def --lef $(VS_TOP_LEF)
 	scripts/scan_shift.sh --top dqc_top --netlist $(VS_TOP)/change.v --block dqc_lane=$(VS_LANE)/change.v
-	scripts/xcheck.sh --files $(filter %_pkg.sv,$(VS_TOP_RTL)) $(filter-out %_pkg.sv,$(VS_TOP_RTL)) sim/*.sv
-	scripts/xcheck.sh --netlist $(VS_TOP)/change.v --netlist $(VS_LANE)/change.v
+	scripts/xcheck.sh --apb-reset-cycles 4 --files $(filter %_pkg.sv,$(VS_TOP_RTL)) $(filter-out %_pkg.sv,$(VS_TOP_RTL)) sim/*.sv
+	scripts/xcheck.sh --apb-reset-cycles 4 --apb-outputs-at-release \
+	  --files $(filter %_pkg.sv,$(VS_TOP_RTL)) $(filter-out %_pkg.sv,$(VS_TOP_RTL)) sim/*.sv
+	scripts/xcheck.sh --apb-reset-cycles 4 --netlist $(VS_TOP)/change.v --netlist $(VS_LANE)/change.v
+	scripts/xcheck.sh --apb-reset-cycles 4 --apb-outputs-at-release --netlist $(VS_TOP)/change.v --netlist $(VS_LANE)/change.v
 	scripts/clock_leaves.sh --def $(VS_TOP)/change.def --spef '$(VS_TOP)/change.%c.spef' --sdc $(VS_TOP_SDC) \
 	  $(VS_LANE_VIEW_ARGS) --csv $(VS_CHECKS)/dqc_top.leaves.csv
 	python3 scripts/spare_inventory.py --level top $(VS_TOP)/change.def --lef $(VS_TOP_LEF) \
@@ -379,10 +391,25 @@ checks-vspine-flat: vspine-top
 	scripts/flat_checks.sh --top-netlist $(VS_TOP)/change.v --lane-netlist $(VS_LANE)/change.v \
 	  --top-spef '$(VS_TOP)/change.%c.spef' --lane-spef '$(VS_LANE)/change.%c.spef' --sdc $(VS_TOP_SDC)
 
+# Both abstracts stay release 2.0's, so the chip takes release 2.1 into the
+# same floorplan.
+check-vspine-abstract: vspine-top
+	@test -r runs/release-2.0.abstract.sha256 || { echo "check-vspine-abstract: runs/release-2.0.abstract.sha256 is missing"; exit 1; }
+	grep -v '^#' runs/release-2.0.abstract.sha256 | (cd $(BUILD) && sha256sum --check --strict)
+	@echo "check-vspine-abstract: the lane's and the top's LEF equal release 2.0's"
+
 check-vspine-views: vspine-top
 	scripts/views_readback.sh --lef $(VS_TOP_VIEWS)/dqc_top.lef --lib '$(VS_TOP_VIEWS)/dqc_top.%c.lib' \
 	  --netlist $(VS_TOP_VIEWS)/dqc_top.v --spef '$(VS_TOP_VIEWS)/dqc_top.%c.spef' \
 	  --lane-lib '$(VS_LANE_VIEWS)/dqc_lane.%c.lib' --sdc $(VS_TOP_SDC) --floorplan vspine
+
+# The first floorplan's 1.067 GHz top under release 2.1's constraints
+# Release 1.4.1's routed top goes to the first chip, so its timing is read
+# again with the result count's own bound, by sign-off's timing checks.
+.PHONY: check-r141-count-bound
+check-r141-count-bound: r141-top $(VS_SRC)/.applied
+	$(SIGNOFF) run signoff/dqc_top_r141.toml -D build=$(BUILD) -D constraints=vspine/src/constraints \
+	  --only $(VS_TIMING_CHECKS) --out $(BUILD)/r141/signoff/count_bound -j $(SIGNOFF_CORES)
 
 # Pictures of the placed and the final levels
 vs_picture = STAGE_IN=$(1) PICTURE_OUT=$(2) PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' \
@@ -403,9 +430,10 @@ vspine-pictures: $(VS_LANE)/change.odb $(VS_TOP)/change.odb $(VS_LANE)/place.odb
 # beside their own checks.
 BUILD_CHAINS += vspine_build
 SIGNOFF_CHAIN_vspine_build := vspine-top
-SIGNOFF_CHAINS += release20 release20_checks
-SIGNOFF_CHAIN_release20 := signoff-vspine-lane signoff-vspine-top
-SIGNOFF_CHAIN_release20_checks := check-vspine-floorplan checks-vspine-lane checks-vspine-top checks-vspine-flat check-vspine-views
+SIGNOFF_CHAINS += release21 release21_checks
+SIGNOFF_CHAIN_release21 := signoff-vspine-lane signoff-vspine-top
+SIGNOFF_CHAIN_release21_checks := check-vspine-floorplan checks-vspine-lane checks-vspine-top checks-vspine-flat check-vspine-views \
+  check-vspine-abstract check-r141-count-bound
 # CI: the floorplan check of both placed levels, and the early sign-off of
 # each on its placed DEF. The top's reads the lane's views of every corner.
 .PHONY: ci-vspine-early
@@ -413,4 +441,32 @@ ci-vspine-early: $(VS_LANE)/place.odb $(VS_TOP)/place.odb $(VS_LANE_VIEW_FILES) 
 	$(VS_LANE_SIGNOFF) --early $(VS_LANE)/place.def
 	$(VS_TOP_SIGNOFF) --early $(VS_TOP)/place.def
 CI_TARGETS += check-vspine-floorplan ci-vspine-early
+
+# CI: the function checks of both levels on release 2.1's sources, and its
+# bench seen to fail on release 1.4's RTL, on the faults that release 2.1
+# mends and on nothing else. Every run of the top's bench begins with the
+# shortest presetn, after which release 1.4 leaves apb_irq unknown, and its
+# limits_min run also finds the padding entries; the lane's padding run
+# finds them with release 2.1's top around release 1.4's lane.
+R21_PADDING_MESSAGES := lane [0-7] result [0-9a-f]+, expected [0-9a-f]+
+R21_RESET_MESSAGES := apb_irq is [1x] at pclk edge [0-9]+ (with presetn low|after presetn rose)|apb_irq unknown after reset
+
+.PHONY: ci-function-vspine ci-r21-fix-bench
+ci-function-vspine: $(VS_SRC)/.applied
+	$(VS_LANE_SIGNOFF) --only $(FUNCTION_CHECKS) --out $(VSPINE)/signoff/lane_function -j $(THREADS)
+	$(VS_TOP_SIGNOFF) --only $(FUNCTION_CHECKS) --out $(VSPINE)/signoff/top_function -j $(THREADS)
+
+ci-r21-fix-bench: $(VS_SRC)/.applied $(R14_SRC)/.applied
+	CHECK_LOGS=$(VSPINE)/checks/top scripts/fix_bench.sh --rtl $(R14_SRC)/designs/dqc_top.json \
+	  --bench $(VS_SRC)/designs/dqc_top.json --every '$(R21_RESET_MESSAGES)' \
+	  --fails 'test=limits_min:$(R21_PADDING_MESSAGES)'
+	CHECK_LOGS=$(VSPINE)/checks/lane scripts/fix_bench.sh --rtl $(R14_SRC)/designs/dqc_lane.json \
+	  --bench $(VS_SRC)/designs/dqc_lane.json --fails 'test=padding:$(R21_PADDING_MESSAGES)'
+	@mkdir -p $(VSPINE)/checks/xcheck_before
+	! CHECK_LOGS=$(VSPINE)/checks/xcheck_before scripts/xcheck.sh --apb-reset-cycles 4 --apb-outputs-at-release \
+	  --files $(filter %_pkg.sv,$(R14_RTL)) $(filter-out %_pkg.sv,$(R14_RTL)) sim/*.sv > $(VSPINE)/checks/xcheck_before.log 2>&1
+	grep -q '^apb_irq is x at pclk edge 4,' $(VSPINE)/checks/xcheck_before.log
+	! grep -q '^apb_\(pready\|pslverr\) is' $(VSPINE)/checks/xcheck_before.log
+	@echo "ci-r21-fix-bench: the four-state check fails on release 1.4's RTL on apb_irq alone"
+CI_TARGETS += ci-function-vspine ci-r21-fix-bench
 endif

@@ -1,21 +1,23 @@
 # Sign-off of the lane partition dqc_lane in the vertical-spine floorplan,
-# release 2.0: the landscape lane with the spare clusters of release 1.3's
-# stage (flow/vspine.mk). Release 1.4's patches leave the lane's sources as
-# they were, so its design and netlist are the project's own.
+# release 2.1: the landscape lane with the spare clusters of release 1.3's
+# stage (flow/vspine.mk). The design is release 2.1's copy of the sources
+# that make builds in the build folder, since release 2.1's patch mends the
+# lane's tables.
 include = "signoff/dqc_lane_vspine.limits.toml"
-design = "designs/dqc_lane.json"
+design = "$design"
 
-# A run against another build folder passes it with -D.
+# A run against another build folder or design description passes them with -D.
 [vars]
 build = "build"
+design = "build/vspine/src/designs/dqc_lane.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dqc_lane.func.sdc"]
+sdc = ["$build/vspine/src/constraints/dqc_lane.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dqc_lane.shift.sdc"]
+sdc = ["$build/vspine/src/constraints/dqc_lane.shift.sdc"]
 
 [files]
 synth = "$build/vspine/dqc_lane/synth/dqc_lane.v"

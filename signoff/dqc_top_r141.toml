@@ -10,14 +10,16 @@ patience = 3
 [vars]
 build = "build"
 design = "build/r14/src/designs/dqc_top.json"
+# Release 2.1's constraints time this top with -D constraints=vspine/src/constraints.
+constraints = "r14/src/constraints"
 
 [[mode]]
 name = "func"
-sdc = ["$build/r14/src/constraints/dqc_top.func.sdc"]
+sdc = ["$build/$constraints/dqc_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["$build/r14/src/constraints/dqc_top.shift.sdc"]
+sdc = ["$build/$constraints/dqc_top.shift.sdc"]
 
 [files]
 synth = "$build/r14/dqc_top/synth/dqc_top.v"

@@ -1,8 +1,8 @@
-# Crewel-DQC top level in the vertical-spine floorplan, release 2.0:
-# release 1.4's sources laid out anew for the second chip's portrait slot,
-# with the spares of release 1.3's stage, and the vertical-spine lanes
-# (flow/vspine.mk). The design is the release 1.4 copy of the sources that
-# make builds in the build folder.
+# Crewel-DQC top level in the vertical-spine floorplan, release 2.1:
+# release 1.4's sources with release 2.1's patch, laid out for the second
+# chip's portrait slot, with the spares of release 1.3's stage, and the
+# vertical-spine lanes (flow/vspine.mk). The design is release 2.1's copy of
+# the sources that make builds in the build folder.
 include = ["signoff/dqc_top_vspine.limits.toml", "signoff/dqc_top_vspine.bumps.toml"]
 design = "$design"
 patience = 3

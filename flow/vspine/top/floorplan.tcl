@@ -192,6 +192,15 @@ for {set channel 0} {$channel < 3} {incr channel} {
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
+# Pins of an earlier release
+# The pin placer follows the netlist, so a new netlist moves most pins. A
+# later release keeps every signal pin where the pin plan has it, and so
+# keeps the abstract that the chip integrates.
+if {[info exists env(PIN_PLAN)]} {
+  source flow/g1200/pin_plan.tcl
+  pin_plan $env(PIN_PLAN)
+}
+
 # Power grid
 source flow/top/pdn.tcl
 
