@@ -8,7 +8,8 @@ grade for a 1.067 GHz core clock (937 ps) and, from release 1.2, in a
 second grade for 1.2 GHz (833 ps) in the same slot (`The 1.2 GHz grade`_).
 Release 2.0 lays it out again, at 1.067 GHz, as a 364.986 x 442.53 um macro
 for the second chip's portrait slot (`Release 2.0: the vertical-spine
-floorplan`_). The sections after those give the first floorplan's
+floorplan`_), and release 2.1 replaces it there with three faults mended
+(`Release 2.1`_). The sections after those give the first floorplan's
 1.067 GHz figures. The chip places it between the NTT
 cluster's DMA, which drives its load port on the west edge, and the
 Merkle-hash engines, which take results from its result port on the east
@@ -128,6 +129,26 @@ one revision cell to its neighbour, and uses the spares as the Crewel-DQC
 plan describes (section What a metal-only change may touch): every metal
 and via layer may change, and no cell may be added, moved, resized or
 removed. The spare inventory of each routed level lists what is there.
+
+Release 2.1
+-----------
+
+Release 2.1 replaces release 2.0 in the second chip, whose masks are not
+to be ordered. Its layout is new in every layer, and its abstracts equal
+release 2.0's byte for byte (``make check-vspine-abstract``), so it drops
+into the same floorplan. The views have release 2.0's file names below.
+Three things change for the chip and its firmware:
+
+- A setup run may end on the padding entry of an odd P or K and leave the
+  older entries beyond it in place, as the interface's load stream says.
+  Release 2.0, like the first floorplan's releases, wrote the padding entry
+  into the table.
+- ``presetn`` must be held low for at least 4 pclk cycles, against 2.
+  ``apb_irq`` then falls with ``apb_pready``, before ``presetn`` rises, so
+  the interrupt controller need not ignore it after an APB reset.
+- The result count's synchronizer inputs have a bound of their own inside
+  the block, 804 ps against the other crossings' 937 ps. The ports' timing
+  is unchanged.
 
 Release 2.0: the vertical-spine floorplan
 -----------------------------------------
@@ -465,18 +486,18 @@ interface, section Resets.
      - ``load_ready`` rises at the 13th or 14th clk edge, unless an apply is
        under way by then
    * - ``presetn`` (APB)
-     - 2 pclk cycles
-     - ``apb_pready`` falls at the third or fourth pclk edge after
-       ``presetn`` falls, and ``apb_irq`` one edge later, at the fourth or
-       fifth
+     - 4 pclk cycles
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` fall at the third or
+       fourth pclk edge after ``presetn`` falls
      - an access that was waiting, or that starts in the first cycle,
        completes at the fourth or fifth pclk edge
 
 At power-up, or whenever both resets start together, ``rst_n`` must stay low
 until at least four pclk cycles after ``presetn`` fell, besides its own 40
-clk cycles. ``apb_irq`` is undefined until it has fallen, even when a
-shortest ``presetn`` has already risen. The chip's interrupt controller
-must ignore it until the fifth pclk edge after ``presetn`` falls.
+clk cycles. The first floorplan's releases (1.4.1 and earlier) take a
+``presetn`` of 2 pclk cycles, and there ``apb_irq`` falls one edge later and
+is undefined until then, so on the first chip the interrupt controller must
+ignore it until the fifth pclk edge after ``presetn`` falls.
 
 Either domain can be reset alone while the other keeps working. After a core
 reset the block is unconfigured (all lanes disabled) until the next apply.
@@ -672,6 +693,12 @@ A job runs in four steps:
    port. The job is done when ``RESULTS`` has advanced by the number of rows
    and STATUS.IDLE reads 1. ``ERROR`` then tells whether any beat was dropped
    or any partial row pair discarded.
+
+A setup run may also hold fewer beats and keep the older entries beyond
+them (Crewel-DQC interface, Load stream). On the first chip that holds only
+while P and K do not grow: releases 1.4.1 and earlier write the padding
+entry of an odd P or K into the table as entry P or K, so firmware there
+sends whole tables after a change of P or K.
 
 From release 1.1 firmware need not poll ``RESULTS`` in step 4. Before it
 starts the rows, it clears ``EVENT.REACHED`` (write 1), sets

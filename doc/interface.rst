@@ -576,12 +576,11 @@ sees the core reset is disarmed, as `Results reached`_ says, so firmware
 writes the target again after a core reset.
 
 ``presetn`` resets the APB side: every register, the interrupt and the APB
-side of the crossings. It must be held low for at least 2 pclk cycles.
-``apb_pready`` falls at the third or fourth pclk edge after ``presetn`` falls,
-and an access in progress then waits. ``apb_irq`` falls one edge later, at the
-fourth or fifth pclk edge after ``presetn`` falls, and is undefined until
-then, also when a shortest ``presetn`` has already risen. After ``presetn``
-rises, an access that was waiting or that starts in the first cycle completes
+side of the crossings. It must be held low for at least 4 pclk cycles.
+``apb_pready``, ``apb_pslverr`` and ``apb_irq`` fall at the third or fourth
+pclk edge after ``presetn`` falls, so every APB output holds its reset value
+before a shortest ``presetn`` ends, and an access in progress then waits.
+After ``presetn`` rises, an access that was waiting or that starts in the first cycle completes
 at the fourth or fifth pclk edge. Until the fifth or sixth pclk edge after
 ``presetn`` rises, STATUS reads BUSY 1 and its other bits 0, so writes to
 ``CTRL`` and ``CONFIG`` are refused. During an APB reset alone the core keeps
@@ -732,3 +731,23 @@ document holds for both grades.
   ``presetn`` must be held low for at least 2 pclk cycles; at power-up or
   when both resets start together, ``rst_n`` stays low until four pclk
   cycles after ``presetn`` fell, besides its own minimum.
+
+Releases 1.4.1 and earlier
+--------------------------
+
+The first floorplan's releases, 1.4.1 included, at both grades, differ from
+the above in three points.
+
+- The second entry of the last weight beat when P is odd, and of the last
+  constant beat when K is odd, is written into the table as entry P or K.
+  A later configuration with a larger P or K whose setup run leaves that
+  entry in place reads it. Firmware for these releases sends every weight
+  and constant entry that a configuration needs after a change of P or K.
+- ``presetn`` must be held low for at least 2 pclk cycles. ``apb_irq``
+  falls one edge after ``apb_pready``, at the fourth or fifth pclk edge
+  after ``presetn`` falls, and is undefined until then, also when a
+  shortest ``presetn`` has already risen, so the chip's interrupt
+  controller ignores it until the fifth pclk edge after ``presetn`` falls.
+- At 1.067 GHz the result count's synchronizer inputs share the 937-ps
+  bound of the other crossings. Release 1.4.1's routed top also meets the
+  804-ps bound of release 2.1 (Crewel-DQC releases, Release 2.1).

@@ -1619,11 +1619,10 @@ names: ``u_column0`` to ``u_column3`` are the distributor's stages counted
 from the load port, and ``west_return`` is the merge chain's order, whatever
 the compass says.
 
-The sources are release 1.4's patched sources, constraints by mode and
-bench, with no change. Release 1.4's patches leave the lane's sources as
-release 1.0 had them, so the lane's netlist is release 1.0's lane netlist,
-and the top is synthesized from release 1.4's sources against the new
-lane's own timing views.
+Release 2.0 took release 1.4's patched sources, constraints by mode and
+bench, with no change, so its lane's netlist was release 1.0's. Release 2.1
+adds a patch of its own to them (below), and the top is synthesized against
+the new lane's own timing views.
 
 Lane
 ~~~~
@@ -1880,3 +1879,71 @@ SLVT share, layers and scan plan are the first floorplan's. The floorplan is
 judged at placement and global route before detailed routing: placed timing
 at SS with scan flops, clock gates, OCV and uncertainty within about 5% of
 the period, no overflow, and the congestion map and layout picture read.
+
+Release 2.1: three faults mended in the second floorplan
+--------------------------------------------------------
+
+Release 2.1 is release 2.0 with three faults of release 1.4's function
+mended, laid out again from the RTL in the same floorplan. It replaces
+release 2.0, whose masks are not to be ordered. The change is one patch on
+release 1.4's sources (eco/release-2.1.patch), and everything else is
+release 2.0's flow.
+
+- The lane's load unit wrote the second entry of the last weight beat when
+  P is odd, and of the last constant beat when K is odd, into the table as
+  entry P or K. It now writes a weight entry only while its index is at
+  most P - 1 and a constant only while its index is at most K - 1, and the
+  pointers still step over the padding entry so that its half-beat leaves
+  the buffer. The lane's other counts that are rounded up to whole beats
+  are the column words past C, which were already dropped, and the 2K
+  inverse entries of a row pair, which fill their beats exactly.
+- ``apb_irq`` was cleared by the APB side's logic reset, one pclk edge
+  after ``apb_pready``, so after a ``presetn`` of the 2-cycle minimum it
+  kept its old or unknown value for up to two cycles. It is now cleared by
+  the synchronized reset with ``apb_pready`` and ``apb_pslverr``, at the
+  third or fourth pclk edge after ``presetn`` falls, and the minimum
+  ``presetn`` is 4 pclk cycles, the longest that this takes (the fall just
+  after an edge, the first sample resolving late), so every APB output
+  holds its reset value before a shortest ``presetn`` ends. The logic reset
+  still follows one edge later.
+- The result count's synchronizer inputs shared the 937-ps bound of the
+  other crossings, with the clock latencies ignored, which leaves no room
+  for skew: a bit launched 20 ps late on a 930-ps path and the next step's
+  bit from an early register on a 10-ps path can straddle a pclk edge, and
+  the sample is then neither count. The count's 32 inputs now have their
+  own bound, 937 - 100 - 33 = 804 ps: the period less the core tree's
+  specified skew between the count's registers and the APB tree's 33 ps
+  between the synchronizer's flops, as the 1.2 GHz grade's 700 ps is
+  (Crewel-DQC design review, row 34). With every path at most 804 ps and at
+  least 0 ps, two bits land within 804 + 100 + 33 = 937 ps of each other,
+  one clk period.
+
+The first floorplan's release 1.4.1 is laid out on release 1.3's base
+layers, and the first two faults are in its lanes and its APB logic, so
+mending them there needs a metal-only change of both grades' lanes and
+tops, which this release does not make (doc/release.rst). The third is
+only a constraint, and release 1.4.1's 1.067 GHz routed top is timed again
+under it (``make check-r141-count-bound``).
+
+The new netlists changed four things in the layout, each set by a script
+of the vertical-spine flow:
+
+- The inverse table's clock buffer came out as a copy of an x4 leaf
+  buffer, whose output slewed at 84 ps at SS against the 75-ps limit. A
+  step after the lane's clock tree (flow/vspine/lane/memory_clocks.tcl)
+  gives each memory's clock buffer at least the x8 that the other
+  memories' leaves have, on the same net.
+- The lane's setup repair removed the buffer of ``load_data[33]``, so the
+  lane's repair (flow/vspine/lane/repair.tcl) holds every port buffer, as
+  the top's stages do.
+- Synthesis of the lane came out 554 cells larger than release 2.0's, and
+  its repair ends at 52.83% against 52.65%, which leaves room for 10 spare
+  clusters under 52.98%. All ten stand at the control registers, each
+  placed in turn at the register farthest from the clusters so far, which
+  holds every control register within 9.9 um of one. The datapath between
+  the memories has no cluster of its own.
+- The pin placer follows the netlist and moved most of the top's pins, so
+  the top's floorplan takes every signal pin from a plan of release 2.0's
+  pins (flow/vspine/top/release20.pins.def). Both abstracts equal release
+  2.0's, and release 2.1 drops into the same place in the second chip.
+
