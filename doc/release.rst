@@ -1,8 +1,102 @@
 Crewel-DQC releases
 ===================
 
+Release 2.1
+-----------
+
+Release 2.1 is the second chip's block with three faults of release 1.4's
+function mended, laid out again from the RTL in release 2.0's floorplan,
+and it replaces release 2.0, whose masks are not to be ordered. Its
+abstracts equal release 2.0's byte for byte. Crewel-DQC plan, Release 2.1,
+gives the faults and their fixes, and the integration notes what changes
+for the chip and its firmware.
+
+- The padding entry of an odd P or K is no longer written into the lane's
+  tables, where a later setup run with fewer beats read it (Crewel-DQC
+  interface, Load stream).
+- ``apb_irq`` falls with ``apb_pready`` at the third or fourth pclk edge
+  after ``presetn`` falls, and the minimum ``presetn`` is 4 pclk cycles,
+  so every APB output holds its reset value before a shortest ``presetn``
+  ends. The bench's port checks again want every control output known and
+  at its reset value once such a reset has ended.
+- The result count's 32 synchronizer inputs are bounded at 804 ps, the
+  period less the core tree's 100 ps and the APB tree's 33 ps of skew.
+
+Build
+~~~~~
+
+``flow/vspine.mk`` builds both levels as for release 2.0, from a copy of
+release 1.4's sources with eco/release-2.1.patch applied last. The patch
+holds the RTL, the constraint and the bench. Three settings of the layout
+changed with the new netlists (runs/release-2.1.rst): each memory's clock
+buffer in the lane is at least an x8, the lane's port buffers are held
+through its repair, as the top's are, and all of the lane's ten spare
+clusters go to its control registers. The top keeps release 2.0's signal
+pins (flow/vspine/top/release20.pins.def, which flow/vspine/top/pin_plan.py
+wrote from release 2.0's top floorplan). Release 2.0 is built by commit
+6fb9b31 and no longer by make.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+a25aab4, with an empty build folder, rebuilt releases 1.0 to 1.4.1 with
+their digests equal, built release 2.1 from its sources and gave SIGNOFF
+PASS on ``dqc_lane_vspine`` (28 checks: setup +29.9 ps, hold +7.5 ps, drop
+0.39% and 0.47%, 39.4 mW) and on ``dqc_top_vspine`` (29 checks: setup
++30.7 ps, hold +9.5 ps, the count's inputs +630.8 ps against 804 ps, drop
+1.55% and 1.62% against 1.7%, 325.9 mW). Every own check of release 2.1
+passed, both abstracts among them, and so did sign-off's timing of release
+1.4.1's 1.067 GHz top under release 2.1's constraints. The run needed
+nothing by hand (123 minutes, runs/signoff.rst).
+
+Tests of the fixes
+~~~~~~~~~~~~~~~~~~
+
+Each fix has a test in the release's bench or own checks that fails on
+release 1.4's RTL and passes on release 2.1's, and CI runs them on both
+(``make ci-r21-fix-bench``, scripts/fix_bench.sh): the padding sequence in
+the top's ``limits_min`` run (32 wrong results before the fix) and in the
+lane's new ``padding`` run (4), the port checks after a 4-cycle
+``presetn`` (all twelve top runs fail on ``apb_irq`` before the fix), and
+the four-state check with the APB reset alone (``apb_irq`` unknown at the
+fourth pclk edge). The count's bound is a constraint, timed by sign-off
+(+630.8 ps of slack against 804 ps at SS).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The first floorplan's release 1.4.1, at both grades, keeps the first two
+  faults: its base layers are release 1.3's, and the mend needs a change
+  in the metal layers of both grades' lanes and tops, which this release
+  does not make. The interface (Releases 1.4.1 and earlier) and the
+  integration notes give the firmware's and the interrupt controller's
+  workarounds. Its 1.067 GHz top meets the new 804-ps bound as routed
+  (``make check-r141-count-bound``: sign-off's timing checks passed, and
+  the count's inputs have 631.6 ps of slack at SS).
+- The lane has room for 10 spare clusters under 52.98%, against release
+  2.0's 24, since synthesis of release 2.1's lane came out 554 cells larger
+  than release 2.0's for a change of a few gates. Every control register
+  is within 9.9 um of one; the datapath has none of its own.
+- The flat clock skew reads 62.5 ps at SS against release 2.0's 40.4 ps,
+  within the 100-ps limit; the count's bound leaves 100 ps for it.
+- In the padding sequence the last step, K = 4 after K = 1, fails on
+  release 1.4's lane through the K = 1 padding entry and through the
+  constant 3 that an earlier step left wrong, so the K = 1 case is not
+  shown failing on its own.
+- ``signoff run --release`` was not run on release 2.1 in this session;
+  the clean run's sign-off with ``--record`` is the release's sign-off.
+- ``make signoff-earlier`` (releases 1.1 to 1.4.1 signed off again) was not
+  run in this session.
+- Release 2.0's limitations stand, but the number of spare clusters, the
+  drop and the figures above.
+
 Release 2.0
 -----------
+
+Release 2.1 replaces release 2.0, which is built and signed off at its own
+commit, 6fb9b31, and whose masks are not to be ordered. The rest of this
+section is release 2.0 as released.
 
 Release 2.0 is the block for the second chip's portrait slot, a new
 base-layer implementation of both levels in a second floorplan: the lane

@@ -58,3 +58,10 @@ vspine-ir-trials,a1a10f2,top (vertical spine),drop analysis on the routed top wi
 signoff-clean-2.0,a1a10f2,both levels (vertical spine),rebuild of releases 1.0 to 1.4.1 and whole sign-off of release 2.0 with own checks (make signoff),+35.9 / +23.2,0,+9.2 / +9.6,0,0,3586 / 3651,signoff.rst (PASS on dqc_lane_vspine and dqc_top_vspine; 85 min; nothing by hand)
 release-2.0,599fa7d,both levels (vertical spine),signoff run --release against the clean run's record,+35.9 / +23.2,0,+9.2 / +9.6,0,0,3586 / 3651,signoff.rst (SIGNOFF PASS 29 and 30; the top's first release run beside the lane's failed levels and power and was run again alone)
 ci-2.0,eb4b4ff,both floorplans,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 55 min beside the sign-off chain; the run of a1a10f2 failed on the vertical-spine top's early sign-off without the lane's TT view)
+vspine21-lane-1,de93263 (before it),lane (vertical spine),routed report of the first build of release 2.1,,,,0,0,,release-2.1.rst (clock slew 84.1 ps at the inverse table's x4 clock buffer against 75)
+vspine21-lane-2,de93263 (before it),lane (vertical spine),timing sign-off,+29.9,0,+8.5 (FF),0,0,3586,release-2.1.rst (port_buffers: load_data[33] straight on logic)
+vspine21-lane-3,de93263 (before it),lane (vertical spine),whole sign-off and own checks,+29.9,0,+7.5 (FF),0,0,3586,release-2.1.rst (10 spare clusters; a control register 15.5 um from the nearest; top pins moved 476 of 553)
+vspine21-dev,de93263,both levels (vertical spine),whole sign-off and own checks on the development build,+29.9 / +30.7,0,+7.5 / +9.5,0,0,3586 / 3673,release-2.1.rst (lane 28 passed, top 28; only record failed on the moved figures, and levels at the top on the lane's verdict)
+r141-count-bound,de93263,top (first floorplan 1.067 GHz),sign-off timing under release 2.1's constraints,+44.5,0,+7.9 (FF),,,,release-2.1.rst (count inputs +631.6 ps against 804 ps)
+signoff-clean-2.1,a25aab4,both levels (vertical spine),rebuild of releases 1.0 to 1.4.1 and whole sign-off of release 2.1 with own checks (make signoff),+29.9 / +30.7,0,+7.5 / +9.5,0,0,3586 / 3673,signoff.rst (PASS on dqc_lane_vspine and dqc_top_vspine; 123 min; nothing by hand)
+ci-2.1,de93263,both floorplans,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 93 min beside the development sign-off)

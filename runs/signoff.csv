@@ -65,20 +65,20 @@ dqc_lane_r13,timed_endpoints,17000
 dqc_lane_r13,wire_length_um,146965
 dqc_lane_vspine,bench_multipliers,2
 dqc_lane_vspine,bench_row_cycles,440
-dqc_lane_vspine,bench_workload_from_ns,729.3
-dqc_lane_vspine,bench_workload_to_ns,6299
-dqc_lane_vspine,cell_area_um2,3585.99
+dqc_lane_vspine,bench_workload_from_ns,809.3
+dqc_lane_vspine,bench_workload_to_ns,6379.6
+dqc_lane_vspine,cell_area_um2,3585.64
 dqc_lane_vspine,core_area_um2,14842.7
 dqc_lane_vspine,die_area_um2,15386.9
 dqc_lane_vspine,excepted_endpoints,0
 dqc_lane_vspine,exceptions,2
-dqc_lane_vspine,hold_slack_ns,0.009221
+dqc_lane_vspine,hold_slack_ns,0.007469
 dqc_lane_vspine,period_ns,0.937
-dqc_lane_vspine,power_mw,39.3536
-dqc_lane_vspine,setup_slack_ns,0.035913
-dqc_lane_vspine,synth_cells,19960
+dqc_lane_vspine,power_mw,39.379
+dqc_lane_vspine,setup_slack_ns,0.029877
+dqc_lane_vspine,synth_cells,20514
 dqc_lane_vspine,timed_endpoints,17000
-dqc_lane_vspine,wire_length_um,146177
+dqc_lane_vspine,wire_length_um,149891
 dqc_top,bench_multipliers,2
 dqc_top,bench_row_cycles,440
 dqc_top,bench_workload_from_ns,729.3
@@ -243,19 +243,19 @@ dqc_top_r141,timed_endpoints,23818
 dqc_top_r141,wire_length_um,327431
 dqc_top_vspine,bench_multipliers,2
 dqc_top_vspine,bench_row_cycles,440
-dqc_top_vspine,bench_workload_from_ns,789.3
-dqc_top_vspine,bench_workload_to_ns,6358.9
-dqc_top_vspine,cell_area_um2,3651.47
+dqc_top_vspine,bench_workload_from_ns,809.3
+dqc_top_vspine,bench_workload_to_ns,6379.6
+dqc_top_vspine,cell_area_um2,3673.33
 dqc_top_vspine,core_area_um2,155138
 dqc_top_vspine,die_area_um2,161517
 dqc_top_vspine,excepted_endpoints,446
-dqc_top_vspine,exceptions,14
-dqc_top_vspine,hold_slack_ns,0.009599
-dqc_top_vspine,max_delays_ns,0.937
+dqc_top_vspine,exceptions,16
+dqc_top_vspine,hold_slack_ns,0.009542
+dqc_top_vspine,max_delays_ns,1.741
 dqc_top_vspine,period_ns,0.937
-dqc_top_vspine,power_mw,325.578
+dqc_top_vspine,power_mw,325.884
 dqc_top_vspine,row_cycles_scaled,880
-dqc_top_vspine,setup_slack_ns,0.023209
-dqc_top_vspine,synth_cells,16140
+dqc_top_vspine,setup_slack_ns,0.030716
+dqc_top_vspine,synth_cells,16173
 dqc_top_vspine,timed_endpoints,23818
-dqc_top_vspine,wire_length_um,310403
+dqc_top_vspine,wire_length_um,313973

@@ -1,6 +1,49 @@
 Sign-off of both levels
 =======================
 
+Release 2.1: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
+clean clone of commit a25aab4 with its full history and an empty build
+folder, made inside the project's workspace so that the lock is checked.
+``signoff run --release`` was not run on release 2.1. Earlier releases' runs
+follow below.
+
+Clean-checkout run of a25aab4
+-----------------------------
+
+The run took 123 minutes and needed nothing by hand, beside a CI run of
+commit de93263. The rebuild chain rebuilt releases 1.0 to 1.4.1 of both
+grades, equal to their digests::
+
+    check-base: the frozen sources equal release 1.0's (commit 8cca9925abc8b575310bc2ee94df5b98cfdf5e00)
+    check-kept13: 62 files of both grades' release 1.3 lanes, tops and views equal release 1.3's
+    check-kept141: 32 files of both grades' release 1.4.1 tops and views equal release 1.4.1's
+
+Beside it, release 2.1's two levels were built in 6.0 minutes, with the
+same netlists and DEFs as the development build. The lane's sign-off took
+27.8 minutes (peak 9.9 GB) and the top's 63.9 (14.2 GB)::
+
+    SIGNOFF PASS dqc_lane_vspine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_vspine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: every step passed
+
+From the reports::
+
+    figures: ... power_mw=39.379 ... setup_slack_ns=0.029877 hold_slack_ns=0.007469      dqc_lane_vspine
+    figures: ... power_mw=325.88 ... setup_slack_ns=0.030716 hold_slack_ns=0.009542      dqc_top_vspine
+    ir Percentage drop: 1.55 % (VDD), 1.62 % (VSS)                                       dqc_top_vspine, limit 1.7
+    PASS  drc          3 of 3 items passed, 3825 s                                       dqc_top_vspine
+
+The own checks (``release21_checks.log``) all passed, among them::
+
+    PASS: APB outputs of dqc_top are 0 from the last pclk edge of the APB reset
+    PASS: abstract
+    check-r141-count-bound: SIGNOFF PARTIAL dqc_top_r141 (not signed off): 6 passed
+
+CI (``.ci/run`` on a shallow clone of de93263 with an empty HOME) passed in
+93 minutes beside the development sign-off, over the 20-minute aim and
+within 180. Later commits change documents, records and runs/memory.csv
+only.
+
 Release 2.0: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
 clean clone of commit a1a10f2 with its full history and an empty build
 folder, made inside the project's workspace so that the lock is checked,
