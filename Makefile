@@ -109,6 +109,7 @@ include flow/signoff.mk
 -include flow/r13.mk
 -include flow/r14.mk
 -include flow/r141.mk
+-include flow/r142.mk
 -include flow/vspine.mk
 
 # The 1.2 GHz grade, whose own make runs in a copy of the sources
@@ -130,6 +131,7 @@ $(TOP_VIEWS)/%: override private THREADS := $(TOP_LAYOUT_THREADS)
 $(ECO_TOP)/% $(ECO_VIEWS)/%: override private THREADS := 4
 $(R13)/%: override private THREADS := 4
 $(R14)/%: override private THREADS := 4
+$(R142)/%: override private THREADS := 4
 
 .PHONY: ci
 ci: $(CI_TARGETS)

@@ -426,3 +426,58 @@ check-kept141:
 kept141-digests:
 	{ echo "# generated-by: make kept141-digests (flow/g1200.mk), from the build of release 1.4.1 that its sign-off read"; \
 	  $(kept141_digests); } > $(KEPT141_DIGESTS)
+
+# Release 1.4.2: the grade's lane mended on its spares, and release 1.4.1's
+# top streamed and timed with it (flow/r142.mk), in the grade's copy of
+# release 1.4's sources with release 1.4.2's patch
+GRADE_R142_SRC := $(GRADE_BUILD)/r142/src
+
+$(GRADE_R142_SRC).inputs: FORCE
+	$(call stamp,$(ECO_PATCH) $(GRADE_PATCH) $(R13_PATCH) $(R14_PATCH) $(R142_PATCH) $(GRADE_SOURCES) \
+	  $(sort $(shell find grades -type f)),)
+
+$(GRADE_R142_SRC)/.applied: $(GRADE_R142_SRC).inputs
+	$(call r14_sources,$(GRADE_R142_SRC),$(ECO_PATCH) $(GRADE_PATCH),$(GRADE_COPIED) grades,$(R142_PATCH))
+
+.PHONY: grade-r142-lane grade-r142-top signoff-grade-r142-lane signoff-grade-r142-top checks-grade-r142-lane \
+  checks-grade-r142-top checks-grade-r142-flat check-grade-r142-views check-grade-r142-masks
+grade-r142-lane: grade-r13-lane $(GRADE_R142_SRC)/.applied
+	$(call grade_make,r142-lane)
+
+grade-r142-top: grade-r141-top grade-r142-lane
+	$(call grade_make,r142-top)
+
+GRADE_R142_LANE_SIGNOFF := $(SIGNOFF) run signoff/dqc_lane_g1200_r142.toml -D build=$(BUILD)
+GRADE_R142_TOP_SIGNOFF := $(SIGNOFF) run signoff/dqc_top_g1200_r142.toml -D build=$(BUILD)
+
+signoff-grade-r142-lane: grade-r142-lane
+	$(GRADE_R142_LANE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-grade-r142-top: grade-r142-top
+	$(GRADE_R142_TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+checks-grade-r142-lane: grade-r142-lane
+	$(call grade_make,checks-r142-lane)
+
+checks-grade-r142-top: grade-r142-top
+	$(call grade_make,checks-r142-top)
+
+checks-grade-r142-flat: grade-r142-top
+	$(call grade_make,checks-r142-flat)
+
+check-grade-r142-views: grade-r142-top
+	$(call grade_make,check-r142-views)
+
+check-grade-r142-masks: grade-r142-top
+	$(call grade_make,check-r142-masks)
+
+# make signoff builds release 1.4.2 of both grades after release 1.4.1 and
+# signs it off beside release 2.1, each lane before its top, since the
+# top's sign-off reads the lane's verdict.
+SIGNOFF_STEPS += r142-lane r142-top grade-r142-lane grade-r142-top
+SIGNOFF_CHAINS += release142 release142_g1200 release142_checks
+SIGNOFF_CHAIN_release142 := signoff-r142-lane signoff-r142-top
+SIGNOFF_CHAIN_release142_g1200 := signoff-grade-r142-lane signoff-grade-r142-top
+SIGNOFF_CHAIN_release142_checks := checks-r142-lane checks-r142-top checks-r142-flat check-r142-views check-r142-masks \
+  checks-grade-r142-lane checks-grade-r142-top checks-grade-r142-flat check-grade-r142-views check-grade-r142-masks \
+  ci-r142-fix-bench

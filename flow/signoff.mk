@@ -139,7 +139,7 @@ signoff:
 	  echo "make signoff: stopped: release 1.1 is built only on release 1.0's own sources"; exit 1; }
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	$(call run_chains,rebuild,common $(BUILD_CHAINS))
-	$(call run_chains,release21,$(SIGNOFF_CHAINS))
+	$(call run_chains,current,$(SIGNOFF_CHAINS))
 	@$(MAKE) --no-print-directory signoff-verdict VERDICT_CHAINS="common $(BUILD_CHAINS) $(SIGNOFF_CHAINS)"
 
 # Every earlier release's sign-off and own checks again, on the rebuilt

@@ -184,3 +184,52 @@ def test_inside_fails_on_a_mask_change_outside_the_window(tmp_path):
     report.write_text("nothing here\n")
     code, output = branches("inside", report, "--plan", tmp_path / "plan.json")
     assert code == 2, output
+
+
+# Non-default rules and escaped names, as in a lane's layout
+
+RULES = """NONDEFAULTRULES 1 ;
+    - WIDE_SPACE
+      + LAYER M1 WIDTH 18 SPACING 36
+      + LAYER M2 WIDTH %s SPACING 36
+    ;
+END NONDEFAULTRULES
+NETS 3 ;"""
+
+
+def ruled_start(folder, m2_width):
+    """start.def with n1 under a non-default rule, one element after TAPER."""
+    start = edited(CASES / "start.def", folder / "ruled.def", "NETS 3 ;", RULES % m2_width)
+    return edited(start, start, "    - n1 ( drv1 Y ) ( s1 A ) ( s2 A ) + USE SIGNAL\n      + ROUTED M1 ( 1000 1000 ) VIA12\n"
+                  "      NEW M2 ( 1000 1000 ) ( 3000 * )",
+                  "    - n1 ( drv1 Y ) ( s1 A ) ( s2 A ) + USE SIGNAL + NONDEFAULTRULE WIDE_SPACE\n"
+                  "      + ROUTED M1 ( 1000 1000 ) VIA12\n      NEW M2 TAPER ( 1000 1000 ) ( 3000 * )")
+
+
+def test_plan_reads_a_rule_that_widens_spacing_alone(moved, tmp_path):
+    start = ruled_start(tmp_path, 18)
+    code, output = branches("plan", start, "--edits", CASES / "move.edits", "--tech", TECH,
+                            "-o", tmp_path / "plan.json", "--tcl", tmp_path / "scratch.tcl")
+    assert code == 0, output
+    assert json.loads((tmp_path / "plan.json").read_text())["dead"] == json.loads((moved / "plan.json").read_text())["dead"]
+
+
+def test_plan_fails_on_a_rule_with_its_own_widths(tmp_path):
+    start = ruled_start(tmp_path, 36)
+    code, output = branches("plan", start, "--edits", CASES / "move.edits", "--tech", TECH,
+                            "-o", tmp_path / "plan.json", "--tcl", tmp_path / "scratch.tcl")
+    assert code != 0
+    assert "non-default rule WIDE_SPACE with its own widths is not read" in output
+
+
+def test_plan_matches_an_escaped_instance_name_with_a_plain_one(moved, tmp_path):
+    """The edit list names s2 plainly, the database's pin list escaped."""
+    start = edited(CASES / "start.def", tmp_path / "start.def", "( s2 A )", "( s\\[2\\] A )")
+    edits = (CASES / "move.edits").read_text().replace("n1 s2 A", "n1 s[2] A").replace("n2 s2 A", "n2 s[2] A")
+    edits = edits.replace("pin n2 s[2] A", "pin n2 s\\[2\\] A")
+    (tmp_path / "move.edits").write_text(edits)
+    assert "pin n2 s\\[2\\] A" in edits and "join n2 s[2] A" in edits
+    code, output = branches("plan", start, "--edits", tmp_path / "move.edits", "--tech", TECH,
+                            "-o", tmp_path / "plan.json", "--tcl", tmp_path / "scratch.tcl")
+    assert code == 0, output
+    assert json.loads((tmp_path / "plan.json").read_text())["dead"] == json.loads((moved / "plan.json").read_text())["dead"]

@@ -102,7 +102,11 @@ def parse_element(text, widths, vias):
             kind = "via"
             layer = word
             index += 1
-        elif word in ("MASK", "VIRTUAL", "TAPER", "STYLE", "SHAPE"):
+        elif word == "TAPER":
+            # back to the layer's own rule, whose width the non-default
+            # rules of these layouts share (read_rules)
+            index += 1
+        elif word in ("MASK", "VIRTUAL", "STYLE", "SHAPE", "TAPERRULE"):
             raise PlanError(f"{word} in a route is not read: {text}")
         else:
             raise PlanError(f"unknown word {word} in a route: {text}")
@@ -127,11 +131,12 @@ def read_nets(path, widths, vias):
         lines = file.read().split("\n")
     start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
     end = next(i for i, line in enumerate(lines) if line.startswith("END NETS"))
+    rules = read_rules(lines)
     statement = []
     for line in lines[start + 1:end]:
         statement.append(line)
         if line.rstrip().endswith(";"):
-            net = parse_net("\n".join(statement), widths, vias)
+            net = parse_net("\n".join(statement), widths, vias, rules)
             nets[net["name"]] = net
             order.append(net["name"])
             statement = []
@@ -140,7 +145,26 @@ def read_nets(path, widths, vias):
     return nets, order, lines, start, end
 
 
-def parse_net(text, widths, vias):
+def read_rules(lines):
+    """Non-default rules: name -> {layer: width}."""
+    rules, rule = {}, None
+    inside_rules = False
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "NONDEFAULTRULES":
+            inside_rules = True
+        elif words[0] == "END" and words[1:2] == ["NONDEFAULTRULES"]:
+            break
+        elif inside_rules and words[0] == "-":
+            rule = rules.setdefault(words[1], {})
+        elif inside_rules and rule is not None and words[:2] == ["+", "LAYER"] and "WIDTH" in words:
+            rule[words[2]] = int(words[words.index("WIDTH") + 1])
+    return rules
+
+
+def parse_net(text, widths, vias, rules=None):
     body = text.strip().rstrip(";")
     match = re.match(r"-\s+(\S+)(.*)", body, re.S)
     if not match:
@@ -155,7 +179,14 @@ def parse_net(text, widths, vias):
             for element in re.split(r"\sNEW\s", " " + piece[len("ROUTED"):] + " "):
                 if element.strip():
                     shapes.append(parse_element(element.strip(), widths, vias))
-        elif piece.startswith(("FIXED", "COVER", "NOSHIELD", "SHIELDNET", "VPIN", "SUBNET", "NONDEFAULTRULE")):
+        elif piece.startswith("NONDEFAULTRULE"):
+            # A rule that only widens spacing draws every wire at the layer's
+            # width, so its shapes read as any other net's.
+            rule = (rules or {}).get(piece.split()[1])
+            if rule is None or any(widths.get(layer, width) != width for layer, width in rule.items()):
+                raise PlanError(f"net {name}: non-default rule {piece.split()[1]} with its own widths is not read")
+            properties.append(piece)
+        elif piece.startswith(("FIXED", "COVER", "NOSHIELD", "SHIELDNET", "VPIN", "SUBNET")):
             raise PlanError(f"net {name}: '{piece.split()[0]}' is not read")
         else:
             properties.append(piece)
@@ -347,7 +378,8 @@ def read_edits(path):
     with open(path) as file:
         for number, line in enumerate(file, 1):
             # Net names are compared with the DEF's, in which brackets are
-            # escaped; instance names go back to the router as they are.
+            # escaped; instance names go back to the router as they are, and
+            # are compared unescaped (pin_key).
             words = line.split()
             if not words:
                 continue
@@ -386,6 +418,12 @@ def read_edits(path):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def pin_key(pin):
+    """An instance pin as compared: the edit list may name an instance with
+    its brackets escaped, as the database does, or plain."""
+    return unescape(pin[0]), pin[1]
 
 
 def lone_via_patches(final, dead, pin_boxes):
@@ -457,7 +495,7 @@ def plan(args):
         removed = cuts.get(net_name, [])
         added = joins.get(net_name, [])
         removed_pins = {(inst, pin) for inst, pin, _, _ in removed}
-        kept = [pin for pin in pins.get(net_name, []) if (pin[0], pin[1]) not in set(added)]
+        kept = [pin for pin in pins.get(net_name, []) if pin_key(pin) not in {pin_key(p) for p in added}]
         before, _ = prune(shapes, {i for i, shape in enumerate(shapes) if anchored(shape, [(p[2], p[3]) for p in kept + removed])})
         if before or not connected(shapes, kept + list(removed), set()):
             raise PlanError(f"{net_name}: release 1.3's wiring does not read as one tree over its pins")
@@ -470,7 +508,7 @@ def plan(args):
             live, _ = prune(shapes, fixed, seeds)
             centres = [((rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2)
                        for inst, pin in added for p_inst, p_pin, layer, rect in pins.get(net_name, [])
-                       if (p_inst, p_pin) == (inst, pin)]
+                       if pin_key((p_inst, p_pin)) == pin_key((inst, pin))]
             if not centres:
                 raise PlanError(f"{net_name}: no pin shapes for {added}")
             reach = connected_to(shapes, fixed, seeds)
@@ -561,7 +599,7 @@ def plan(args):
     for net_name, info in routes.items():
         for inst, pin in info["pins"]:
             for p_inst, p_pin, layer, rect in pins.get(net_name, []):
-                if (p_inst, p_pin) == (inst, pin):
+                if pin_key((p_inst, p_pin)) == pin_key((inst, pin)):
                     points.append((rect[0], rect[1]))
     if not points:
         raise PlanError("the edits join no pin, so there is nothing to route")
