@@ -297,3 +297,21 @@ ci-r142-fix-bench: $(R142_SRC)/.applied $(R14_SRC)/.applied
 	@echo "ci-r142-fix-bench: the padding runs fail before the mend on all three steps, and with each part undone on its own step alone"
 CI_TARGETS += ci-r142-fix-bench
 endif
+
+# Pictures of each release 1.4.2 lane near its change, drawn as release
+# 1.4.1's tops' (flow/r141/picture.mk): the branches added to release 1.3's
+# lane and the ones removed, over its M2 to M4 and V1 to V3. The top is
+# release 1.4.1's, whose pictures stand.
+doc/images/dqc_lane_r142_change.png: $(R13_LANE)/change.gds $(R142_LANE)/change.gds flow/r141/picture.py
+	@mkdir -p $(@D) $(R142)
+	$(R141_PICTURE) --names 'release 1.4.2' 'release 1.3' $(R13_LANE)/change.gds $(R142_LANE)/change.gds -o $@ | tee $(R142)/picture.log
+
+ifeq ($(GRADE),)
+doc/images/dqc_lane_g1200_r142_change.png: grade-sources
+	mkdir -p $(GRADE_SRC)/doc/images
+	$(call grade_make,doc/images/dqc_lane_r142_change.png)
+	cp -f $(GRADE_SRC)/doc/images/dqc_lane_r142_change.png $@
+
+.PHONY: r142-pictures
+r142-pictures: doc/images/dqc_lane_r142_change.png doc/images/dqc_lane_g1200_r142_change.png
+endif

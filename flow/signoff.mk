@@ -83,10 +83,11 @@ ir-early: $(LANE)/place.odb $(TOP)/place.odb
 # First, in turn, the steps that rebuild every release: release 1.0's lane
 # and routed top from the frozen sources, release 1.1's ECO'd top, the 1.2
 # GHz grade's lane and top, release 1.3's lanes and tops, release 1.4's and
-# 1.4.1's tops of both grades, each release shown equal to its digests;
-# beside them release 2.1's two levels are built from their own copy of
-# the sources. Then release 2.1's sign-off and own checks, side by side,
-# with release 1.4.1's 1.067 GHz top timed under release 2.1's bound.
+# 1.4.1's tops of both grades, each release shown equal to its digests,
+# and release 1.4.2's lanes and tops of both grades; beside them release
+# 2.1's two levels are built from their own copy of the sources. Then the
+# sign-off and own checks of releases 2.1 and 1.4.2, side by side, with
+# release 1.4.1's 1.067 GHz top timed under release 2.1's bound.
 # Each step runs even when an earlier one fails, so one run reports every
 # miss, and the target fails at the end if any did. A clone without release
 # 1.0's commit fails the first step, and nothing later is signed off. The

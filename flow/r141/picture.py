@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Picture of a release 1.4.1 top near its change, with the branches that it adds to release 1.3's wiring and
-the ones it removes drawn in strong colours over its own M2 to M4 and V1 to V3."""
+"""Picture of a change in the metal near it (release 1.4.1's tops, release 1.4.2's lanes), with the branches
+that it adds to release 1.3's wiring and the ones it removes drawn in strong colours over its own M2 to M4 and
+V1 to V3."""
 
 import argparse
 import math
@@ -211,7 +212,7 @@ def text_region(text, height, dbu):
     return generator.text(text, dbu, scale)
 
 
-def build_picture(layers, outlines, window, bands, dbu):
+def build_picture(layers, outlines, window, bands, dbu, names=("release 1.4.1", "release 1.3")):
     """A flat layout of the bands side by side, with their labels and a legend below."""
     picture = db.Layout()
     picture.dbu = dbu
@@ -251,7 +252,7 @@ def build_picture(layers, outlines, window, bands, dbu):
     # Legend, in rows as wide as the bands
     right = window.left + bands * window.width() + (bands - 1) * gap
     swatch = int(text_height / dbu)
-    entries = [(("added", "M3"), "added by release 1.4.1"), (("removed", "M3"), "removed from release 1.3")] + \
+    entries = [(("added", "M3"), f"added by {names[0]}"), (("removed", "M3"), f"removed from {names[1]}")] + \
         [(("released", name), name) for name in METALS] + [(("released", "V2"), "V1 to V3")]
     if bands > 1:
         entries.append((None, f"x {window.left * dbu:.1f} to {window.right * dbu:.1f} um"))
@@ -331,6 +332,8 @@ def main():
                         help="find the difference by an XOR over the whole die, even with the cells below the top equal")
     parser.add_argument("--top", help="top cell, if a file holds more than one")
     parser.add_argument("--threads", type=int, default=2, help="threads of the XOR and the drawing")
+    parser.add_argument("--names", nargs=2, default=("release 1.4.1", "release 1.3"), metavar=("NEW", "OLD"),
+                        help="the releases of the two files, for the legend")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -385,7 +388,7 @@ def main():
 
         # Picture
         bands = band_count(window, args.bands)
-        picture, cell, numbers = build_picture(layers, outlines, window, bands, dbu)
+        picture, cell, numbers = build_picture(layers, outlines, window, bands, dbu, tuple(args.names))
         height = render(picture, cell, numbers, args.output, args.width, args.threads)
     except PictureError as error:
         print(f"picture: ERROR: {error}")
