@@ -9,8 +9,9 @@ second grade for 1.2 GHz (833 ps) in the same slot (`The 1.2 GHz grade`_).
 Release 2.0 lays it out again, at 1.067 GHz, as a 364.986 x 442.53 um macro
 for the second chip's portrait slot (`Release 2.0: the vertical-spine
 floorplan`_), and release 2.1 replaces it there with three faults mended
-(`Release 2.1`_). The sections after those give the first floorplan's
-1.067 GHz figures. The chip places it between the NTT
+(`Release 2.1`_). In the first floorplan release 1.4.2 is the current
+release at both grades (`Release 1.4.2`_). The sections after those give
+the first floorplan's 1.067 GHz figures. The chip places it between the NTT
 cluster's DMA, which drives its load port on the west edge, and the
 Merkle-hash engines, which take results from its result port on the east
 edge. Firmware reaches it over APB on the north edge, and the tester reaches
@@ -141,8 +142,7 @@ Three things change for the chip and its firmware:
 
 - A setup run may end on the padding entry of an odd P or K and leave the
   older entries beyond it in place, as the interface's load stream says.
-  Release 2.0, like the first floorplan's releases, wrote the padding entry
-  into the table.
+  Release 2.0 wrote the padding entry into the table.
 - ``presetn`` must be held low for at least 4 pclk cycles, against 2.
   ``apb_irq`` then falls with ``apb_pready``, before ``presetn`` rises, so
   the interrupt controller need not ignore it after an APB reset.
@@ -196,7 +196,37 @@ The views have the first floorplan's file names under
 by ``make vspine-top``. ``make check-vspine-views`` reads them back with
 this section's edges, keep-out and clock pin; its one miss is listed in
 doc/release.rst. The abstract does not drop into the first floorplan's
-slot, and release 1.4.1's does not drop into this one.
+slot, and the first floorplan's does not drop into this one.
+
+Release 1.4.2
+-------------
+
+Release 1.4.2 is the first chip's block at both grades. It is release
+1.4.1 with the padding entry of an odd P or K no longer written into the
+lane's tables, made in the lanes' metal, and it replaces release 1.4.1
+before that release's masks are ordered. Registers, ``ID`` (0x44514303),
+scan, the resets and every other firmware rule are release 1.4.1's.
+
+- Firmware. A setup run may end on the padding entry of an odd P or K and
+  leave the older entries beyond it in place, whether P and K grow or
+  not, as the interface's load stream says.
+- Masks. Order release 1.4.2's set at each grade: V1, M2, V2, M3, V3 and
+  M4, six masks, on release 1.3's base layers and M1, with V4 to M9 as
+  release 1.3 made them. The lanes' change lies in the same six layers.
+  ``make check-r142-masks`` (and ``check-grade-r142-masks``) compares the
+  drawn geometry of every layer of the lane and of the top with release
+  1.3's and fails on any change of M1 or of V4 and above.
+- Views. The top's layout is release 1.4.1's, and its views have release
+  1.3's file names under ``build/r142/dqc_top/views/`` (1.067 GHz) and
+  ``build/g1200/r142/dqc_top/views/`` (1.2 GHz), built by ``make r142-top``
+  and ``make grade-r142-top``, with the lanes' views under
+  ``build/r142/dqc_lane/views/`` and ``build/g1200/r142/dqc_lane/views/``.
+  Both abstracts equal release 1.3's (``make checks-r142-lane
+  check-r142-views``), so the top drops into the same slot; the Liberty
+  views are written again from the new lanes.
+- Releases 1.4.1 and 1.4.2 read the same ``ID`` and differ only in the
+  padding entries, so the mask set ordered is the record of which is on
+  the chip.
 
 Release 1.4.1
 -------------
@@ -206,11 +236,12 @@ replaces release 1.4 before that release's masks are ordered. Function,
 registers, ``ID`` (0x44514303), firmware rules and scan are release 1.4's,
 and everything below under Release 1.4 holds for it, but the masks.
 
-- Masks. Order release 1.4.1's set at each grade: V1, M2, V2, M3, V3 and
-  M4, six masks, on release 1.3's base layers and M1, with V4 to M9 as
-  release 1.3 made them. ``make check-r141-masks`` (and
-  ``check-grade-r141-masks``) compares the drawn geometry of every layer
-  with release 1.3's and fails on any change of M1 or of V4 and above.
+- Masks. Release 1.4.1's set at each grade is V1, M2, V2, M3, V3 and M4,
+  six masks, on release 1.3's base layers and M1, with V4 to M9 as release
+  1.3 made them; release 1.4.2's set replaces it. ``make check-r141-masks``
+  (and ``check-grade-r141-masks``) compares the drawn geometry of every
+  layer with release 1.3's and fails on any change of M1 or of V4 and
+  above.
 - Views. The views have release 1.3's file names under
   ``build/r141/dqc_top/views/`` (1.067 GHz) and
   ``build/g1200/r141/dqc_top/views/`` (1.2 GHz), built by ``make r141-top``
@@ -238,13 +269,14 @@ order, bumps, keep-out and every placed cell, fill included.
   Firmware written for revision 2 writes 0x1 whatever it reads, and after
   an overrun it leaves ``apb_irq`` high; it must read ``ID[7:0]`` and clear
   bit 1 as well on revision 3 (Crewel-DQC interface, Results reached).
-- Masks. Order release 1.4.1's mask set, not release 1.4's: the same
-  change in V1, M2, V2, M3, V3 and M4 alone at each grade, against twelve
-  masks (V1 to V6, M2 to M7) for release 1.4. Both sets are remade from
-  release 1.3's base layers and M1, which stay as they are, and release
-  1.4.1 also keeps V4 to M9. The lists come from ``make check-r141-masks``
-  and ``make check-r14-masks`` (and their grade twins), which compare the
-  drawn geometry of each layer with release 1.3's (doc/release.rst).
+- Masks. Order release 1.4.2's mask set, not release 1.4's: this change
+  in V1, M2, V2, M3, V3 and M4 alone at each grade, with the lanes'
+  padding mend in the same layers, against twelve masks (V1 to V6, M2 to
+  M7) for release 1.4. Both sets are remade from release 1.3's base layers
+  and M1, which stay as they are, and release 1.4.2 also keeps V4 to M9.
+  The lists come from ``make check-r142-masks`` and ``make
+  check-r14-masks`` (and their grade twins), which compare the drawn
+  geometry of each layer with release 1.3's (doc/release.rst).
 - Scan. The new register is a spare scan flop, stitched into the APB chain
   (bit 34) behind REACHED, with the cluster's inverter after it, so chain
   34 is one flop longer (246 rather than 245) and keeps its polarity: a bit shifted in
@@ -494,7 +526,7 @@ interface, section Resets.
 
 At power-up, or whenever both resets start together, ``rst_n`` must stay low
 until at least four pclk cycles after ``presetn`` fell, besides its own 40
-clk cycles. The first floorplan's releases (1.4.1 and earlier) take a
+clk cycles. The first floorplan's release 1.4.2 takes a
 ``presetn`` of 2 pclk cycles, and there ``apb_irq`` falls one edge later and
 is undefined until then, so on the first chip the interrupt controller must
 ignore it until the fifth pclk edge after ``presetn`` falls.
@@ -695,10 +727,7 @@ A job runs in four steps:
    or any partial row pair discarded.
 
 A setup run may also hold fewer beats and keep the older entries beyond
-them (Crewel-DQC interface, Load stream). On the first chip that holds only
-while P and K do not grow: releases 1.4.1 and earlier write the padding
-entry of an odd P or K into the table as entry P or K, so firmware there
-sends whole tables after a change of P or K.
+them (Crewel-DQC interface, Load stream).
 
 From release 1.1 firmware need not poll ``RESULTS`` in step 4. Before it
 starts the rows, it clears ``EVENT.REACHED`` (write 1), sets

@@ -732,22 +732,17 @@ document holds for both grades.
   when both resets start together, ``rst_n`` stays low until four pclk
   cycles after ``presetn`` fell, besides its own minimum.
 
-Releases 1.4.1 and earlier
---------------------------
+The first floorplan
+-------------------
 
-The first floorplan's releases, 1.4.1 included, at both grades, differ from
-the above in three points.
+Release 1.4.2, the first floorplan's release at both grades, differs from
+the above in two points.
 
-- The second entry of the last weight beat when P is odd, and of the last
-  constant beat when K is odd, is written into the table as entry P or K.
-  A later configuration with a larger P or K whose setup run leaves that
-  entry in place reads it. Firmware for these releases sends every weight
-  and constant entry that a configuration needs after a change of P or K.
 - ``presetn`` must be held low for at least 2 pclk cycles. ``apb_irq``
   falls one edge after ``apb_pready``, at the fourth or fifth pclk edge
   after ``presetn`` falls, and is undefined until then, also when a
   shortest ``presetn`` has already risen, so the chip's interrupt
   controller ignores it until the fifth pclk edge after ``presetn`` falls.
 - At 1.067 GHz the result count's synchronizer inputs share the 937-ps
-  bound of the other crossings. Release 1.4.1's routed top also meets the
-  804-ps bound of release 2.1 (Crewel-DQC releases, Release 2.1).
+  bound of the other crossings. The routed top also meets the 804-ps bound
+  of release 2.1 (Crewel-DQC releases, Release 2.1).

@@ -1595,6 +1595,116 @@ each fix a different cause, its best layer set would stay on the pending
 list with the nets that need each extra layer, and the release would go on
 with it. Neither grade needed this.
 
+Release 1.4.2: the padding entries mended in the lanes' metal
+-------------------------------------------------------------
+
+Release 1.4.2 mends the first floorplan's padding fault at both grades: the
+lane's load unit wrote the second entry of the last weight beat when P is
+odd, and of the last constant beat when K is odd, into the table as entry P
+or K, where a later setup run with fewer beats read it (Crewel-DQC
+interface, Load stream). It is a change in the lanes' M2 to M4 and V1 to V3
+on release 1.3's spares, and it replaces release 1.4.1, whose masks are not
+to be ordered. Everything else is release 1.4.1's: the top's layout, ``ID``
+0x44514303, the APB logic and the constraints.
+
+The mend in the RTL
+~~~~~~~~~~~~~~~~~~~
+
+The load unit was given only the last beat of each table
+(``last_pair[7:1]``, ``last_offset[1]``), so entry P could not be told from
+entry P - 1. The lane now hands it ``last_pair`` and ``last_offset`` whole,
+and a write is held off at the table's last entry, the second of its last
+beat, when the table's count is odd:
+
+- weights: ``weight_padding = (weight_address == {last_pair[7:1], 1}) &
+  ~last_pair[0]``, and ``weight_write`` takes ``~weight_padding``;
+- constants: ``constant_padding = (constant_pointer == {last_offset[1], 1})
+  & ~last_offset[0]``, and each ``constant_write[k]`` takes
+  ``~constant_padding``.
+
+The pointers still step over the padding entry, so that its half-beat
+leaves the buffer, and stop where they stopped. The lane's other counts
+that are rounded up to whole beats are the column words past C, which were
+already dropped, and the 2K inverse entries of a row pair, which fill their
+beats exactly, so no other table takes a padding entry. The form is the
+one that the gates below compute: sign-off's logic check proves the lane's
+netlist against this RTL register by register, and it reads the pointer
+comparisons that the netlist already holds. Release 2.1 writes the same
+function as ``weight_address <= last_weight``, which agrees on every state
+that the pointers reach but would need a new comparator here.
+
+Why the metal, and why the lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's base layers are the first chip's, and release 1.3 left
+spare clusters in every lane for this kind of change. The fault is inside
+the lane, where the three write enables are formed, and every signal that
+the mend needs is already a net of the lane: the comparison of the weight
+pointer with the last beat (the AND5 ``_24482_`` in both grades' lanes),
+``last_pair[0]``, both bits of ``last_offset`` in both polarities, and the
+decoded writes of constants 1 and 3. So the lane's pins, its abstract and
+the top stay as they are: release 1.4.2's tops are release 1.4.1's routed
+tops, streamed with the new lanes and timed with their views.
+
+The gates
+~~~~~~~~~
+
+Each lane takes five spare cells from three clusters (two at 1.2 GHz), next to
+the nets that they join (flow/r142/lane_edits.tcl and
+lane_edits_g1200.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - 1.067 GHz lane
+     - 1.2 GHz lane
+   * - ``weight_write`` (AND2 ``_21731_``, which feeds the memory's
+       enable and write and the pointer)
+     - cluster 19: AOI21 of the pointer comparison, ``~last_pair[0]`` and
+       ``weights_done`` in place of ``~weights_done``
+     - cluster 04: NAND2 of the comparison and ``~last_pair[0]``, and AO22
+       with ``~weights_done`` from its hold buffer, which stays on the
+       memory's hold path
+   * - ``constant_write[1]`` (also steps the pointer)
+     - cluster 20, between the offset nets' ends and the clock gate:
+       OAI21 and inverter, to the gate's ``ENA`` alone
+     - cluster 07, at the decode: AO22 drives the released wire to the
+       gate; the pointer's AO33 takes the decode on a net of its own
+   * - ``constant_write[3]`` (the clock gate alone)
+     - cluster 33, at the decode: OAI21 and inverter drive the released
+       wire to the gate
+     - cluster 07: OAI21 and inverter, the same
+
+Where a write reaches its clock gate over a long released wire on M5, the
+spare sits at the decode end and drives that wire, so the wire stays live
+and only the decode's short pin access is cut. Gating the enable at the
+gate's end would have left the released M5 wire as a dead stub of 14 um,
+or joined the new branch to the via stack over the gate's pin, where the
+router could not land. The weight write is gated before its one AND2, so
+the memory and the pointer see the same gated enable; the pointer holds
+anyway at its last entry, so its next state is unchanged, and the proof
+shows it.
+
+Route and masks
+~~~~~~~~~~~~~~~
+
+The stage is release 1.4.1's (flow/r141/branches.py, flow/r141/route.tcl):
+the edits on release 1.3's routed lane, the new branches alone routed on
+M2 to M4 in a scratch copy where every released shape is an obstruction,
+the merge into release 1.3's DEF with the dead branches cut out, and the
+comparison that fails on any other difference. A lane read back
+(flow/r142/change.tcl) must have no rule marker or open, no hold endpoint
+under 5 ps at FF made worse, and every path through a changed net with
+setup slack and within 150 ps of slew. The lane's clock nets carry a
+non-default rule of double spacing at the layers' own widths, which the
+branch reader now reads.
+
+The masks to remake stay the six of release 1.4.1: V1, M2, V2, M3, V3 and
+M4, at each grade, now with the lanes' branches in them. M1 and V4 to M9
+equal release 1.3's drawn geometry in the lane and in the top (``make
+check-r142-masks``).
+
 Release 2.0: the block in a second floorplan
 --------------------------------------------
 
@@ -1918,12 +2028,11 @@ release 2.0's flow.
   least 0 ps, two bits land within 804 + 100 + 33 = 937 ps of each other,
   one clk period.
 
-The first floorplan's release 1.4.1 is laid out on release 1.3's base
-layers, and the first two faults are in its lanes and its APB logic, so
-mending them there needs a metal-only change of both grades' lanes and
-tops, which this release does not make (doc/release.rst). The third is
-only a constraint, and release 1.4.1's 1.067 GHz routed top is timed again
-under it (``make check-r141-count-bound``).
+In the first floorplan, release 1.4.2 mends the first fault in the lanes'
+metal (Release 1.4.2, above). The second stays there as a listed
+difference (Crewel-DQC interface, The first floorplan). The third is only a
+constraint, and release 1.4.1's 1.067 GHz routed top, which release 1.4.2
+keeps, is timed again under it (``make check-r141-count-bound``).
 
 The new netlists changed four things in the layout, each set by a script
 of the vertical-spine flow:

@@ -66,14 +66,12 @@ fourth pclk edge). The count's bound is a constraint, timed by sign-off
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- The first floorplan's release 1.4.1, at both grades, keeps the first two
-  faults: its base layers are release 1.3's, and the mend needs a change
-  in the metal layers of both grades' lanes and tops, which this release
-  does not make. The interface (Releases 1.4.1 and earlier) and the
-  integration notes give the firmware's and the interrupt controller's
-  workarounds. Its 1.067 GHz top meets the new 804-ps bound as routed
-  (``make check-r141-count-bound``: sign-off's timing checks passed, and
-  the count's inputs have 631.6 ps of slack at SS).
+- The first floorplan keeps the second fault, ``apb_irq``'s later fall
+  after a 2-cycle ``presetn`` (Crewel-DQC interface, The first floorplan);
+  release 1.4.2 mends the first there. Its 1.067 GHz top meets the new
+  804-ps bound as routed (``make check-r141-count-bound``: sign-off's
+  timing checks passed, and the count's inputs have 631.6 ps of slack at
+  SS).
 - The lane has room for 10 spare clusters under 52.98%, against release
   2.0's 24, since synthesis of release 2.1's lane came out 554 cells larger
   than release 2.0's for a change of a few gates. Every control register
@@ -189,8 +187,132 @@ Known limitations
 - Release 1.4.1's limitations that concern the function stand (the
   interface's firmware note on revision 2).
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 is the first chip's block at both grades: release 1.4.1 with
+the padding entry of an odd P or K no longer written into the lane's
+tables (Crewel-DQC interface, Load stream), a change in the lanes' V1, M2,
+V2, M3, V3 and M4 on release 1.3's spares. It replaces release 1.4.1,
+whose masks are not to be ordered. The tops are release 1.4.1's routed
+tops, and ``ID`` stays 0x44514303. Crewel-DQC plan, Release 1.4.2, gives
+the mend and its gates, and the integration notes which masks to order.
+
+Build
+~~~~~
+
+``eco/release-1.4.2.patch``, applied after release 1.4's patch, holds the
+RTL and the bench. The stage (flow/r142.mk) makes the edits of
+flow/r142/lane_edits.tcl (1.067 GHz) and lane_edits_g1200.tcl (1.2 GHz) on
+release 1.3's routed lane, routes the new branches alone on M2 to M4 and
+merges them into release 1.3's DEF as release 1.4.1's stage does, then
+extracts the lane and writes its views; the top's GDS is release 1.4.1's
+DEF streamed with the new lane, and its Liberty views are written again
+from the new lane's. Releases 1.0 to 1.4.1 rebuild exactly (``make
+check-kept141``: 32 files equal).
+
+Sign-off
+~~~~~~~~
+
+The four configurations were signed off on the development build of
+commit 6e5936a, each lane before its top (``make signoff-r142-lane
+signoff-r142-top signoff-grade-r142-lane signoff-grade-r142-top
+SIGNOFF_FLAGS=--record``), and every own check of release 1.4.2 passed
+(runs/signoff.rst). No clean-checkout ``make signoff`` was run on this
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - IR drop (limit)
+     - Power
+     - Nets rerouted (goal)
+   * - ``dqc_lane_r142``
+     - SIGNOFF PASS, 29 checks
+     - +30.8 ps
+     - +11.3 ps
+     - 0.50% VDD, 0.50% VSS (0.8%)
+     - 39.4 mW
+     - 17 (17)
+   * - ``dqc_top_r142``
+     - SIGNOFF PASS, 30 checks
+     - +44.5 ps
+     - +7.9 ps
+     - 1.36% VDD, 1.58% VSS (1.7%)
+     - 325.7 mW
+     - 31 (31)
+   * - ``dqc_lane_g1200_r142``
+     - SIGNOFF PASS, 29 checks
+     - +27.7 ps
+     - +8.4 ps
+     - 0.51% VDD, 0.57% VSS (0.65%)
+     - 44.8 mW
+     - 16 (16)
+   * - ``dqc_top_g1200_r142``
+     - SIGNOFF PASS, 30 checks
+     - +16.3 ps
+     - +7.5 ps (FF), goal 6 ps
+     - 1.55% VDD, 1.80% VSS (1.85%)
+     - 370.5 mW
+     - 38 (38)
+
+Each lane's frozen check holds its base layers, pins, pin order, outline,
+M5 to M9 and V4 to V8 to release 1.3's lane, and each top's to release
+1.3's top, as for release 1.4.1. Every sign-off figure above equals
+release 1.3's lane's or release 1.4.1's top's to 0.1 ps and 0.1 mW. Flat
+timing of both levels (setup, hold at SS, hold at FF) is +26.0, +35.4 and
++12.7 ps at 1.067 GHz, as in release 1.4.1, and +21.2, +26.8 and +8.6 ps
+at 1.2 GHz, where release 1.4.1 had +21.8 ps of setup. The abstracts of
+both levels equal release 1.3's and release 1.4.1's, and the top views
+read back within 0.9 ps above and 6.9 ps below the routed top (0.5 and
+5.7 ps at 1.2 GHz).
+
+Tests of the mend
+~~~~~~~~~~~~~~~~~
+
+The bench holds three padding steps, each of which writes full tables
+first and names itself when its results are wrong: odd P, K = 3 and K = 1
+(tb/README.rst, Padding entries). They run at the end of the top's
+``limits_min`` on all eight lanes and in the lane's ``padding`` run, which
+the lane's sign-off runs. ``make ci-r142-fix-bench`` (in CI) runs the bench
+on release 1.4's RTL, where both runs fail on all three steps and on
+nothing else (48 wrong results at the top, 6 at the lane), and on three
+copies of release 1.4.2's RTL with one part of the mend undone each
+(tests/cases/release-1.4.2), where each fails on its own step alone; every
+other run passes. Sign-off's logic check proves each lane's netlist
+against release 1.4.2's RTL.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- ``apb_irq`` falls one pclk edge after ``apb_pready`` and is undefined
+  until then, as in release 1.4.1 (Crewel-DQC interface, The first
+  floorplan).
+- The mend takes 5 of the 1.067 GHz lane's 555 spare cells (clusters 19,
+  20 and 33) and 5 of the 1.2 GHz lane's 150 (clusters 04 and 07).
+- At 1.067 GHz, ``constant_write[1]``'s released wire keeps two dead M5
+  jogs of about 0.1 um with their V4 vias as a stub, where the new branch
+  to its clock gate leaves it, so that no upper mask changes.
+- The bench's steps ``odd P`` and ``K = 3`` share one table write, as the
+  fault's own sequence has it, and stay apart only because each step's job
+  leaves the other padding entry unread (offset 3's inverses at 0, column
+  5 at 0); ``K = 1`` writes tables of its own. The fix bench's patterns
+  allow any count of wrong results, and the target greps each step's line
+  itself.
+- ``make signoff-earlier`` was not run, and ``signoff run --release`` was
+  not run on release 1.4.2.
+- Release 1.4.1's limitations stand, but the padding entries.
+
 Release 1.4.1
 -------------
+
+Release 1.4.2 replaces release 1.4.1, whose masks are not to be ordered.
+Release 1.4.1 stays buildable, with its digests in
+runs/release-1.4.1.sha256, and ``make signoff-earlier`` signs it off again.
 
 Release 1.4.1 is release 1.4's change again, on release 1.3's routed top
 of each grade, drawn in V1, M2, V2, M3, V3 and M4 alone, and it replaces
