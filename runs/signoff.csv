@@ -47,6 +47,22 @@ dqc_lane_g1200_r13,setup_slack_ns,0.027653
 dqc_lane_g1200_r13,synth_cells,19960
 dqc_lane_g1200_r13,timed_endpoints,17000
 dqc_lane_g1200_r13,wire_length_um,147083
+dqc_lane_g1200_r142,bench_multipliers,2
+dqc_lane_g1200_r142,bench_row_cycles,440
+dqc_lane_g1200_r142,bench_workload_from_ns,779.3
+dqc_lane_g1200_r142,bench_workload_to_ns,5731.5
+dqc_lane_g1200_r142,cell_area_um2,3594.66
+dqc_lane_g1200_r142,core_area_um2,14851
+dqc_lane_g1200_r142,die_area_um2,15395.2
+dqc_lane_g1200_r142,excepted_endpoints,0
+dqc_lane_g1200_r142,exceptions,2
+dqc_lane_g1200_r142,hold_slack_ns,0.008419
+dqc_lane_g1200_r142,period_ns,0.833
+dqc_lane_g1200_r142,power_mw,44.7678
+dqc_lane_g1200_r142,setup_slack_ns,0.027652
+dqc_lane_g1200_r142,synth_cells,19476
+dqc_lane_g1200_r142,timed_endpoints,17000
+dqc_lane_g1200_r142,wire_length_um,147155
 dqc_lane_r13,bench_multipliers,2
 dqc_lane_r13,bench_row_cycles,440
 dqc_lane_r13,bench_workload_from_ns,729.3
@@ -63,6 +79,22 @@ dqc_lane_r13,setup_slack_ns,0.03085
 dqc_lane_r13,synth_cells,19960
 dqc_lane_r13,timed_endpoints,17000
 dqc_lane_r13,wire_length_um,146965
+dqc_lane_r142,bench_multipliers,2
+dqc_lane_r142,bench_row_cycles,440
+dqc_lane_r142,bench_workload_from_ns,789.3
+dqc_lane_r142,bench_workload_to_ns,6358.9
+dqc_lane_r142,cell_area_um2,3593.98
+dqc_lane_r142,core_area_um2,14851
+dqc_lane_r142,die_area_um2,15395.2
+dqc_lane_r142,excepted_endpoints,0
+dqc_lane_r142,exceptions,2
+dqc_lane_r142,hold_slack_ns,0.011339
+dqc_lane_r142,period_ns,0.937
+dqc_lane_r142,power_mw,39.3949
+dqc_lane_r142,setup_slack_ns,0.03085
+dqc_lane_r142,synth_cells,18044
+dqc_lane_r142,timed_endpoints,17000
+dqc_lane_r142,wire_length_um,147022
 dqc_lane_vspine,bench_multipliers,2
 dqc_lane_vspine,bench_row_cycles,440
 dqc_lane_vspine,bench_workload_from_ns,809.3
@@ -187,6 +219,24 @@ dqc_top_g1200_r141,setup_slack_ns,0.016304
 dqc_top_g1200_r141,synth_cells,15883
 dqc_top_g1200_r141,timed_endpoints,23818
 dqc_top_g1200_r141,wire_length_um,318855
+dqc_top_g1200_r142,bench_multipliers,2
+dqc_top_g1200_r142,bench_row_cycles,440
+dqc_top_g1200_r142,bench_workload_from_ns,779.3
+dqc_top_g1200_r142,bench_workload_to_ns,5731.5
+dqc_top_g1200_r142,cell_area_um2,3656.63
+dqc_top_g1200_r142,core_area_um2,155104
+dqc_top_g1200_r142,die_area_um2,161541
+dqc_top_g1200_r142,excepted_endpoints,446
+dqc_top_g1200_r142,exceptions,16
+dqc_top_g1200_r142,hold_slack_ns,0.007493
+dqc_top_g1200_r142,max_delays_ns,1.533
+dqc_top_g1200_r142,period_ns,0.833
+dqc_top_g1200_r142,power_mw,370.499
+dqc_top_g1200_r142,row_cycles_scaled,880
+dqc_top_g1200_r142,setup_slack_ns,0.016304
+dqc_top_g1200_r142,synth_cells,15883
+dqc_top_g1200_r142,timed_endpoints,23818
+dqc_top_g1200_r142,wire_length_um,318855
 dqc_top_r13,bench_multipliers,2
 dqc_top_r13,bench_row_cycles,440
 dqc_top_r13,bench_workload_from_ns,789.3
@@ -241,6 +291,24 @@ dqc_top_r141,setup_slack_ns,0.044474
 dqc_top_r141,synth_cells,15923
 dqc_top_r141,timed_endpoints,23818
 dqc_top_r141,wire_length_um,327431
+dqc_top_r142,bench_multipliers,2
+dqc_top_r142,bench_row_cycles,440
+dqc_top_r142,bench_workload_from_ns,789.3
+dqc_top_r142,bench_workload_to_ns,6358.9
+dqc_top_r142,cell_area_um2,3646.04
+dqc_top_r142,core_area_um2,155104
+dqc_top_r142,die_area_um2,161541
+dqc_top_r142,excepted_endpoints,446
+dqc_top_r142,exceptions,14
+dqc_top_r142,hold_slack_ns,0.007925
+dqc_top_r142,max_delays_ns,0.937
+dqc_top_r142,period_ns,0.937
+dqc_top_r142,power_mw,325.686
+dqc_top_r142,row_cycles_scaled,880
+dqc_top_r142,setup_slack_ns,0.044474
+dqc_top_r142,synth_cells,15923
+dqc_top_r142,timed_endpoints,23818
+dqc_top_r142,wire_length_um,327431
 dqc_top_vspine,bench_multipliers,2
 dqc_top_vspine,bench_row_cycles,440
 dqc_top_vspine,bench_workload_from_ns,809.3
