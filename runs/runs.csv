@@ -65,3 +65,13 @@ vspine21-dev,de93263,both levels (vertical spine),whole sign-off and own checks 
 r141-count-bound,de93263,top (first floorplan 1.067 GHz),sign-off timing under release 2.1's constraints,+44.5,0,+7.9 (FF),,,,release-2.1.rst (count inputs +631.6 ps against 804 ps)
 signoff-clean-2.1,a25aab4,both levels (vertical spine),rebuild of releases 1.0 to 1.4.1 and whole sign-off of release 2.1 with own checks (make signoff),+29.9 / +30.7,0,+7.5 / +9.5,0,0,3586 / 3673,signoff.rst (PASS on dqc_lane_vspine and dqc_top_vspine; 123 min; nothing by hand)
 ci-2.1,de93263,both floorplans,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 93 min beside the development sign-off)
+r142-lane-1,765b815 (before 644f234),lane (first floorplan 1.067 GHz),branch plan,,,,,,,release-1.4.2.rst (the branch reader stopped on the lane clock's non-default rule)
+r142-lane-2,765b815 (before 644f234),lane (first floorplan 1.067 GHz),merged and read back,,,,,35 markers,,release-1.4.2.rst (clock gates' pins left out of the window: escaped names)
+r142-lane-3,765b815 (before 644f234),lane (first floorplan 1.067 GHz),merged and read back,,,,,3 markers,,release-1.4.2.rst (min area under a dead M5 stub's via; 2 shorts at cluster 19)
+r142-lane-4,765b815 (before 644f234),lane (first floorplan 1.067 GHz),merged and read back,,,,,7 markers,,release-1.4.2.rst (constants at cluster 20; seeds 0 to 3 alike)
+r142-lane-5,765b815 (before 644f234),lane (first floorplan 1.067 GHz),merged and read back,,,,,1 open,,release-1.4.2.rst (constant 3 joined at its clock gate's end)
+r142-lane-6,644f234,lane (first floorplan 1.067 GHz),merged read back views and GDS,+26.0 (router),0,+10.4 (router),,0,3653,release-1.4.2.rst (17 nets; 5 spares)
+r142-grade-lane-1,765b815 (before 644f234),lane (first floorplan 1.2 GHz),merged and read back,,,,,2 markers,,release-1.4.2.rst (hold buffer's output cut back beside net1563)
+r142-grade-lane-2,644f234,lane (first floorplan 1.2 GHz),merged read back views and GDS,+23.1 (router),0,+8.6 (router),,0,,release-1.4.2.rst (16 nets; 5 spares)
+signoff-dev-1.4.2,6e5936a,lanes and tops (first floorplan both grades),whole sign-off and own checks on the development build,+30.8 / +44.5 / +27.7 / +16.3,0,+11.3 / +7.9 / +8.4 / +7.5 (FF),0,0,,signoff.rst (SIGNOFF PASS on the four levels; figures equal release 1.3's lanes and release 1.4.1's tops)
+ci-1.4.2,6e5936a,both floorplans,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 86 min beside the development sign-off)

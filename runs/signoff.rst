@@ -1,6 +1,48 @@
 Sign-off of both levels
 =======================
 
+Release 1.4.2: the four levels signed off on the development build of
+commit 6e5936a (``make signoff-r142-lane signoff-r142-top
+signoff-grade-r142-lane signoff-grade-r142-top SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=4``, two chains side by side), and the release's own checks
+on the same build. No clean-checkout ``make signoff`` was run on this
+release, and ``signoff run --release`` was not run on it. Release 2.1's
+run follows.
+
+Development run of 6e5936a
+--------------------------
+
+The build's release 1.4.2 levels came from committed files through make's
+content stamps (the stage of commit 644f234; commit 6e5936a adds the
+pictures' legend only), and ``make check-kept141`` on the same build found
+release 1.4.1's 32 files equal to their digests after the branch reader's
+change. The lanes' sign-off took about 25 minutes each and the tops' about
+62 (the DRC deck 57 minutes), beside a CI run::
+
+    SIGNOFF PASS dqc_lane_r142: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_r142: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS dqc_lane_g1200_r142: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dqc_top_g1200_r142: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+From the reports::
+
+    figures: setup_slack_ns=0.03085 hold_slack_ns=0.011339 power_mw=39.39 nets_rerouted=17     dqc_lane_r142
+    figures: setup_slack_ns=0.044474 hold_slack_ns=0.007925 power_mw=325.69 nets_rerouted=31   dqc_top_r142
+    figures: setup_slack_ns=0.027652 hold_slack_ns=0.008419 power_mw=44.77 nets_rerouted=16    dqc_lane_g1200_r142
+    figures: setup_slack_ns=0.016304 hold_slack_ns=0.007493 power_mw=370.50 nets_rerouted=38   dqc_top_g1200_r142
+    ir Percentage drop: 0.50 / 0.50, 1.36 / 1.58, 0.51 / 0.57, 1.55 / 1.80 % (VDD / VSS)      in the same order
+    frozen: cells_added 1, cells_removed 1 at both tops (signoff/pending, frozen-figures-r14)
+
+The own checks (``checks-r142-lane``, ``checks-r142-top``,
+``checks-r142-flat``, ``check-r142-views``, ``check-r142-masks``,
+``ci-r142-fix-bench`` and their grade twins) all passed; their figures are
+in runs/release-1.4.2.rst.
+
+CI (``.ci/run`` on a shallow clone of 6e5936a with an empty HOME) passed
+in 86 minutes beside the development sign-off, over the 20-minute aim and
+within 180; it ran release 1.4.2's function checks of both levels and
+``ci-r142-fix-bench``.
+
 Release 2.1: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4`` from a
 clean clone of commit a25aab4 with its full history and an empty build
 folder, made inside the project's workspace so that the lock is checked.
