@@ -266,7 +266,9 @@ M5 to M9 and V4 to V8 to release 1.3's lane, and each top's to release
 release 1.3's lane's or release 1.4.1's top's to 0.1 ps and 0.1 mW. Flat
 timing of both levels (setup, hold at SS, hold at FF) is +26.0, +35.4 and
 +12.7 ps at 1.067 GHz, as in release 1.4.1, and +21.2, +26.8 and +8.6 ps
-at 1.2 GHz, where release 1.4.1 had +21.8 ps of setup. The abstracts of
+at 1.2 GHz, where release 1.4.1 had +21.8 ps of setup on the same path
+(``load_data[55]`` into the load port), whose input delay follows the
+clock's arrival, 0.6 ps later with the new lane's parasitics. The abstracts of
 both levels equal release 1.3's and release 1.4.1's, and the top views
 read back within 0.9 ps above and 6.9 ps below the routed top (0.5 and
 5.7 ps at 1.2 GHz).

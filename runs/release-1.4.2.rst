@@ -147,8 +147,12 @@ clock tree across both levels (1.067 GHz: +26.0, +35.4, +12.7 ps,
 insertion 474.3 ps, skew 22.6 ps; 1.2 GHz: +21.2, +26.8, +8.6 ps, 459.9 ps,
 22.6 ps), and the views read back within 0.9 ps above and 6.9 ps below the
 routed top (0.5 and 5.7 ps at 1.2 GHz). At 1.2 GHz the flat setup is 0.6 ps
-below release 1.4.1's +21.8 ps; the lane's own sign-off reads +27.7 ps as
-before, and the path was not traced. The flat checks' constraint read
+below release 1.4.1's +21.8 ps. A timing session on each lane netlist
+(release 1.3's and release 1.4.2's, the same top) shows the same worst
+path in both, from ``load_data[55]`` to ``u_load_port.main_beat[55]``,
+every cell delay equal; the port's input delay is counted from the clock's
+propagated arrival, which reads 447.0 ps against 446.4 ps with the lane's
+new parasitics. The lane's own sign-off reads +27.7 ps as before. The flat checks' constraint read
 prints thousands of warnings of an object 'NULL' not found (4,139 at
 1.067 GHz, 1,326 at 1.2 GHz), as release 2.1's flat run did (1,376); they
 were not traced in this session.
