@@ -218,8 +218,10 @@ The four configurations were signed off on the development build of
 commit 6e5936a, each lane before its top (``make signoff-r142-lane
 signoff-r142-top signoff-grade-r142-lane signoff-grade-r142-top
 SIGNOFF_FLAGS=--record``), and every own check of release 1.4.2 passed
-(runs/signoff.rst). No clean-checkout ``make signoff`` was run on this
-release.
+(runs/signoff.rst). ``signoff run --release`` then passed on all four
+from commit 5ed5f89, which adds that run's record, on the same build (30
+checks each lane, 31 each top, the record compared). No clean-checkout
+``make signoff`` was run on this release.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +307,10 @@ Known limitations
   5 at 0); ``K = 1`` writes tables of its own. The fix bench's patterns
   allow any count of wrong results, and the target greps each step's line
   itself.
-- ``make signoff-earlier`` was not run, and ``signoff run --release`` was
-  not run on release 1.4.2.
+- ``make signoff-earlier`` was not run, and no clean-checkout ``make
+  signoff`` was run on release 1.4.2; its six sign-offs and the new steps,
+  which runs/memory.csv does not yet record, make it longer than release
+  2.1's 123 minutes.
 - Release 1.4.1's limitations stand, but the padding entries.
 
 Release 1.4.1

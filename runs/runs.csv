@@ -75,3 +75,4 @@ r142-grade-lane-1,765b815 (before 644f234),lane (first floorplan 1.2 GHz),merged
 r142-grade-lane-2,644f234,lane (first floorplan 1.2 GHz),merged read back views and GDS,+23.1 (router),0,+8.6 (router),,0,,release-1.4.2.rst (16 nets; 5 spares)
 signoff-dev-1.4.2,6e5936a,lanes and tops (first floorplan both grades),whole sign-off and own checks on the development build,+30.8 / +44.5 / +27.7 / +16.3,0,+11.3 / +7.9 / +8.4 / +7.5 (FF),0,0,,signoff.rst (SIGNOFF PASS on the four levels; figures equal release 1.3's lanes and release 1.4.1's tops)
 ci-1.4.2,6e5936a,both floorplans,CI (.ci/run on a shallow clone),,,,,,,signoff.rst (passed in 86 min beside the development sign-off)
+release-1.4.2,5ed5f89,lanes and tops (first floorplan both grades),signoff run --release on the development build,+30.8 / +44.5 / +27.7 / +16.3,0,+11.3 / +7.9 / +8.4 / +7.5 (FF),0,0,,signoff.rst (SIGNOFF PASS: lanes 30 checks and tops 31 with the record compared)

@@ -5,9 +5,10 @@ Release 1.4.2: the four levels signed off on the development build of
 commit 6e5936a (``make signoff-r142-lane signoff-r142-top
 signoff-grade-r142-lane signoff-grade-r142-top SIGNOFF_FLAGS=--record
 SIGNOFF_CORES=4``, two chains side by side), and the release's own checks
-on the same build. No clean-checkout ``make signoff`` was run on this
-release, and ``signoff run --release`` was not run on it. Release 2.1's
-run follows.
+on the same build, then ``signoff run --release`` on all four from commit
+5ed5f89, which adds that run's record, on the same build. No
+clean-checkout ``make signoff`` was run on this release. Release 2.1's run
+follows.
 
 Development run of 6e5936a
 --------------------------
@@ -37,6 +38,14 @@ The own checks (``checks-r142-lane``, ``checks-r142-top``,
 ``checks-r142-flat``, ``check-r142-views``, ``check-r142-masks``,
 ``ci-r142-fix-bench`` and their grade twins) all passed; their figures are
 in runs/release-1.4.2.rst.
+
+The release runs (``SIGNOFF_FLAGS=--release``, each lane before its top,
+two chains side by side) took about 30 minutes a lane and 70 a top::
+
+    SIGNOFF PASS dqc_lane_r142: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dqc_top_r142: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dqc_lane_g1200_r142: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dqc_top_g1200_r142: 31 passed; not applicable: antenna, rebuilt, faults
 
 CI (``.ci/run`` on a shallow clone of 6e5936a with an empty HOME) passed
 in 86 minutes beside the development sign-off, over the 20-minute aim and
