@@ -529,18 +529,20 @@ An apply copies ``CONFIG`` and LANE_EN into the core. While it is pending,
 BUSY and ``CTRL.APPLY`` read 1. The core takes the values in the first core
 cycle in which it sees the request, at the third or fourth clk edge after the
 pclk edge that completes the write, so what an APB reset does to the registers
-afterwards cannot change what is applied. It then waits until every enabled
-lane has finished every complete row pair that it has been sent and its
-results have left the result port, discards any partly loaded row pair (with the lane's PROTOCOL
-bit), restarts the weight and constant tables at entry 0, and switches to the
-new configuration. BUSY then falls, at the fifth or sixth pclk edge after the
-switch, and APPLIED reads 1. An apply does not complete while results wait at
-a stopped result port.
+afterwards cannot change what is applied. It then waits until every beat
+that the port took before ``load_ready`` fell has reached its lane, and every
+enabled lane has finished every complete row pair that it has been sent and
+its results have left the result port, discards any partly loaded row pair
+(with the lane's PROTOCOL bit), restarts the weight and constant tables at
+entry 0, and switches to the new configuration. BUSY then falls, at the fifth
+or sixth pclk edge after the switch, and APPLIED reads 1. An apply does not
+complete while results wait at a stopped result port.
 
 ``load_ready`` falls one clk cycle after the core takes the values, at the
 fourth or fifth clk edge after the write, and stays low until the core has
-seen the request fall, which is before BUSY falls. Beats taken before
-``load_ready`` falls belong to the old configuration.
+switched and has seen the request fall (an APB reset clears the request),
+which is before BUSY falls. Beats taken before ``load_ready`` falls belong to
+the old configuration.
 
 After an APB reset, BUSY reads 1 until the core has finished any apply that
 it had started. Writes to ``CTRL`` and ``CONFIG`` are refused meanwhile, so

@@ -192,7 +192,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       D0, Z, then K = 4 with one weight beat
 +     - D0, C1, C2 and C3
 +
-+The first two steps share the issue's sequence, in which both padding
++The first two steps share one table write, in which both padding
 +entries are stored at once, so each of them hides the other's entry. With
 +the inverses and column left as drawn, a lane that stores only X also fails
 +``K = 3``, and one that stores only Y also fails ``odd P``. The other jobs
