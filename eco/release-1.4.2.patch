@@ -152,7 +152,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=random +seed=1``
       - fourteen random jobs, random configurations and lane enables, uneven
         rows per lane, random beat order, gaps and result back-pressure with
-@@ -342,6 +347,48 @@
+@@ -310,7 +315,10 @@
+        bits 1:0 at 0, 1, 2 and 3 (OVERRUN is 1 before for 2 and 3), or a far
+        target. One of the three edges is that of the reach, where the first
+        read tells it for the values 1 to 3, and the run fails if no trial of
+-       a value meets the reach
++       a value meets the reach. The run ends with a job at P = C = K = 1 on
++       all lanes whose results are held at the port once the low byte of
++       ``RESULTS`` is 255, a minimum-length core reset, and a job whose
++       results ``RESULTS`` must count from 0 (`Faults outside the draw`_)
+    * - ``+test=apb_reset``
+      - an APB reset in mid-traffic with a read in progress, an error raised
+        during the reset, an access in the first cycle after it, a reset in
+@@ -342,6 +350,48 @@
       - the known-answer stream in tests/cases, checked against the Python
         model's results and against the bench's model
  
@@ -201,6 +213,40 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Running
  -------
  
+@@ -421,13 +471,23 @@
+        pairs, and they are read only at row ends, so no read falls in that
+        half cycle.
+ 
+-One fault from outside the draw passes every run of this bench: the reset
+-of ``results_ones`` in ``dqc_core_control`` left out
+-(tests/cases/mutants/results_ones_reset.patch). It shows only when a core
+-reset falls while the low byte of ``RESULTS`` is 255, since the first result
+-after that reset then counts 257. Release 1.0's bench is locked and the
+-benches of releases 1.1 to 1.4 are kept as released, so the fault stays a
+-listed miss of each of them. The benches of releases 1.4.2 and 2.1 end
+-their ``core_reset`` run with a step that catches it (their tb/README.rst,
+-section Faults outside the draw), and ``make ci-mutant-bench`` shows them
+-failing on it.
++Faults outside the draw
++-----------------------
++
++One fault from outside the sign-off draw is caught only by the last step of
++``core_reset``: the reset of ``results_ones`` in ``dqc_core_control`` left
++out (tests/cases/mutants/results_ones_reset.patch).
++Each of those three flags stands for one byte of the result count below the
++top byte, is set when that byte reaches 255, and lets the next result carry
++into the byte above. Without the reset a flag that is 1 at a core reset
++survives it, and the first result after the reset counts 257. That needs a
++core reset while the low byte of ``RESULTS`` is 255, which no other step
++makes. ``make ci-mutant-bench`` (in CI) runs this bench on a copy of the RTL
++with the fault: ``core_reset`` must fail, on ``RESULTS`` alone, and every
++other run must pass.
++
++Listed weakness: the flags of the second and third bytes are set only from
++65,280 and 16,711,680 results on, which no run reaches in the bench's time,
++so a fault that left only one of those two flags without its reset would
++pass every run. Release 1.0's bench and those of releases 1.1 to 1.4, kept
++as released, miss the fault above as well.
 diff -ruN a/tb/dqc_tb.sv b/tb/dqc_tb.sv
 --- a/tb/dqc_tb.sv
 +++ b/tb/dqc_tb.sv
@@ -378,7 +424,56 @@ diff -ruN a/tb/dqc_tb.sv b/tb/dqc_tb.sv
    endtask
  
    task automatic test_random();
-@@ -3003,6 +3134,7 @@
+@@ -2977,6 +3108,48 @@
+     $display("known answers: %0d beats, %0d results, ERROR %h", counts[0], counts[1], model.errors);
+   endtask
+ 
++  // A core reset while the low byte of RESULTS is 255. The count carries
++  // into its next byte through a registered flag that is set when the low
++  // byte reaches 255, so the flag is 1 at this reset, and the first result
++  // after it must count 1 and not 257.
++  task automatic test_count_reset();
++    logic [31:0] data;
++    int cycles;
++    apply_config(1, 1, 1, 8'hFF);
++    result_ready_percent = 100;
++    job(20, ORDER_ROUND_ROBIN);
++
++    // Hold the result port from the cycle in which the count's low byte
++    // reaches 255; core_drive has set result_ready for the next edge by now.
++    cycles = 0;
++    forever begin
++      @(posedge clk);
++      #0.15;
++      if (results_since_reset % 256 == 255) begin
++        result_hold = 1'b1;
++        result_ready = 1'b0;
++        break;
++      end
++      cycles++;
++      if (cycles > 8 * STALL_LIMIT) begin
++        fail($sformatf("the result count never reached a low byte of 255 (%0d results)", results_since_reset));
++        break;
++      end
++    end
++    pclk_wait(STATUS_LAG_CYCLES + 2);
++    reg_read(REG_RESULTS, data);
++    if (data[7:0] !== 8'hFF || data !== 32'(results_since_reset)) begin
++      fail($sformatf("RESULTS reads %0d before the reset, %0d results taken", data, results_since_reset));
++    end
++
++    core_reset(0.4, CORE_RESET_CYCLES);
++    result_hold = 1'b0;
++    check_quiet();
++    apply_config(1, 1, 1, 8'hFF);
++    job(1, ORDER_ROUND_ROBIN);
++    check_quiet();
++  endtask
++
+   // Run
+   initial begin : main
+     test_name = "workload";
+@@ -3003,6 +3176,7 @@
      core_cycle = 0;
      last_progress_cycle = 0;
      results_since_reset = 0;
@@ -386,7 +481,7 @@ diff -ruN a/tb/dqc_tb.sv b/tb/dqc_tb.sv
      core_low_seen = 1'b0;
      apb_low_seen = 1'b0;
      edges_since_release = 16;
-@@ -3053,6 +3185,7 @@
+@@ -3053,12 +3227,16 @@
        "workload": test_workload();
        "limits_max": test_limits_max();
        "limits_min": test_limits_min();
@@ -394,6 +489,16 @@ diff -ruN a/tb/dqc_tb.sv b/tb/dqc_tb.sv
        "random": test_random();
        "noninterleaved": test_noninterleaved();
        "setup_in_flight": test_setup_in_flight();
+       "errors": test_errors();
+       "apply": test_apply();
+-      "core_reset": test_core_reset();
++      "core_reset": begin
++        test_core_reset();
++        test_count_reset();
++      end
+       "apb_reset": test_apb_reset();
+       "both_resets": test_both_resets();
+       "kat": test_kat();
 diff -ruN a/tb/dqc_tb_pkg.sv b/tb/dqc_tb_pkg.sv
 --- a/tb/dqc_tb_pkg.sv
 +++ b/tb/dqc_tb_pkg.sv
