@@ -296,6 +296,11 @@ ci-r142-fix-bench: $(R142_SRC)/.applied $(R14_SRC)/.applied
 	$(call r142_fix_bench,constant1,$(R142_UNMEND)/constant1/designs,$(call r142_step_message,K = 1),'K = 1')
 	@echo "ci-r142-fix-bench: the padding runs fail before the mend on all three steps, and with each part undone on its own step alone"
 CI_TARGETS += ci-r142-fix-bench
+
+# CI: release 1.4.2's bench on its RTL with a fault of tests/cases/mutants
+.PHONY: ci-r142-mutant-bench
+ci-r142-mutant-bench: $(R142_SRC)/.applied
+	$(call mutant_bench,$(R142_SRC),$(R142)/mutants,results_ones_reset,test=core_reset,$(MUTANT_RESULTS_MESSAGE))
 endif
 
 # Pictures of each release 1.4.2 lane near its change, drawn as release

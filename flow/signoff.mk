@@ -20,13 +20,37 @@ ci-function-lane:
 ci-function-top:
 	$(SIGNOFF) run signoff/dqc_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/top_function -j $(THREADS)
 
+# Mutants from outside sign-off's draw that once passed every run
+# Each patch in tests/cases/mutants makes one fault in a copy of a release's
+# RTL; that release's top-level bench must fail on it in the run named, on
+# that run's messages alone, and pass every other run. Releases 1.4.2
+# (flow/r142.mk) and 2.1 (flow/vspine.mk) add their targets here; release
+# 1.0's locked bench and those of releases 1.1 to 1.4 miss the faults
+# (tb/README.rst).
+MUTANT_RESULTS_MESSAGE := RESULTS reads [0-9]+(, [0-9]+ results taken| in the cycle from [0-9]+, the port count was [0-9]+ to [0-9]+ over the [0-9]+ cycles before)
+
+# $(call mutant_bench,sources folder,work folder,patch name,run,messages)
+define mutant_bench
+	rm -rf $(2)/$(3)
+	mkdir -p $(2)/$(3)
+	cp -r $(1)/rtl $(1)/designs $(2)/$(3)/
+	patch -d $(2)/$(3) -p1 -s --no-backup-if-mismatch < tests/cases/mutants/$(3).patch
+	sed -i -e 's#"$(1)/rtl/#"$(2)/$(3)/rtl/#' $(2)/$(3)/designs/*.json
+	! grep -q '"$(1)/rtl/' $(2)/$(3)/designs/*.json
+	CHECK_LOGS=$(2)/$(3)/checks scripts/fix_bench.sh --mutant \
+	  --rtl $(2)/$(3)/designs/dqc_top.json --bench $(1)/designs/dqc_top.json --fails '$(4):$(5)'
+endef
+
+.PHONY: ci-mutant-bench
+ci-mutant-bench: ci-r142-mutant-bench ci-r21-mutant-bench
+
 # Constraints and taps of both levels on their placed layouts
 .PHONY: ci-early ci-early-lane
 ci-early: ci-early-lane signoff-top-early
 ci-early-lane: $(LANE)/place.odb
 	$(SIGNOFF) run signoff/dqc_lane.toml --early $(LANE)/place.def
 
-CI_TARGETS := test-model ci-function $(CI_TARGETS) ci-early
+CI_TARGETS := test-model ci-function ci-mutant-bench $(CI_TARGETS) ci-early
 
 # Own checks on the final layouts
 # These cover the targets that the sign-off command does not measure.

@@ -469,4 +469,9 @@ ci-r21-fix-bench: $(VS_SRC)/.applied $(R14_SRC)/.applied
 	! grep -q '^apb_\(pready\|pslverr\) is' $(VSPINE)/checks/xcheck_before.log
 	@echo "ci-r21-fix-bench: the four-state check fails on release 1.4's RTL on apb_irq alone"
 CI_TARGETS += ci-function-vspine ci-r21-fix-bench
+
+# CI: release 2.1's bench on its RTL with a fault of tests/cases/mutants
+.PHONY: ci-r21-mutant-bench
+ci-r21-mutant-bench: $(VS_SRC)/.applied
+	$(call mutant_bench,$(VS_SRC),$(VSPINE)/mutants,results_ones_reset,test=core_reset,$(MUTANT_RESULTS_MESSAGE))
 endif

@@ -1,19 +1,22 @@
 #!/usr/bin/env bash
-# A release's bench on the RTL before its fix, in the simulator: passes only
-# when each named run fails, every error it prints is one that the fix
-# explains, and every other run passes
+# A release's bench on the RTL before its fix, or a bench on a mutant of the
+# RTL, in the simulator: passes only when each named run fails, every error
+# it prints is one that the fix (or the mutant) explains, and every other run
+# passes
 set -euo pipefail
 
-usage="usage: $0 --rtl DESIGN.json --bench DESIGN.json [--every REGEX] [--fails 'RUN:REGEX']... [--period NS]
-(the RTL of the first design description, before the fix; the bench and runs
-of the second; --every gives messages for which every run must fail, and each
---fails names a run, as plusargs without the +, that must fail and the
-further messages that it may print)"
+usage="usage: $0 --rtl DESIGN.json --bench DESIGN.json [--every REGEX] [--fails 'RUN:REGEX']... [--period NS] [--mutant]
+(the RTL of the first design description, before the fix, or with --mutant a
+mutant of the RTL; the bench and runs of the second; --every gives messages
+for which every run must fail, and each --fails names a run, as plusargs
+without the +, that must fail and the further messages that it may print)"
 rtl_design=""
 bench_design=""
 period=""
 declare -A expected=()
 every=""
+subject="the RTL before the fix"
+cause="the fix"
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_design=$2; shift 2 ;;
@@ -21,6 +24,7 @@ while [ $# -gt 0 ]; do
     --period) period=$2; shift 2 ;;
     --every) every=$2; shift 2 ;;
     --fails) expected[${2%%:*}]=${2#*:}; shift 2 ;;
+    --mutant) subject="the mutant"; cause="the mutant"; shift ;;
     *) echo "fix bench: unknown argument $1" >&2; echo "$usage" >&2; exit 1 ;;
   esac
 done
@@ -103,7 +107,7 @@ for index in "${!runs[@]}"; do
     if [ $passed -eq 1 ]; then
       echo "pass: $name"
     else
-      echo "FAIL: $name fails before the fix too, or did not run (exit $status, log $log)"
+      echo "FAIL: $name fails on $subject too, or did not run (exit $status, log $log)"
       tail -n 5 "$log"
       bad=$((bad + 1))
     fi
@@ -111,7 +115,7 @@ for index in "${!runs[@]}"; do
   fi
 
   if [ $passed -eq 1 ]; then
-    echo "FAIL: $name passes on the RTL before the fix"
+    echo "FAIL: $name passes on $subject"
     bad=$((bad + 1))
     continue
   fi
@@ -131,7 +135,7 @@ for index in "${!runs[@]}"; do
   fi
   for message in "${messages[@]}"; do
     if ! [[ $message =~ ^($patterns)$ ]]; then
-      problems+=("message that the fix does not explain: $message")
+      problems+=("message that $cause does not explain: $message")
     fi
   done
   if [ ${#problems[@]} -eq 0 ]; then
@@ -144,11 +148,11 @@ for index in "${!runs[@]}"; do
 done
 
 if [ $bad -ne 0 ]; then
-  echo "FAIL: $bad of ${#runs[@]} runs do not fail or pass as the fix explains"
+  echo "FAIL: $bad of ${#runs[@]} runs do not fail or pass as $cause explains"
   exit 1
 fi
 if [ -n "$every" ]; then
-  echo "PASS: all ${#runs[@]} runs fail on the RTL before the fix, on its faults alone"
+  echo "PASS: all ${#runs[@]} runs fail on $subject, on its faults alone"
 else
-  echo "PASS: ${#expected[@]} of ${#runs[@]} runs fail on the RTL before the fix, on its faults alone, and the others pass"
+  echo "PASS: ${#expected[@]} of ${#runs[@]} runs fail on $subject, on its faults alone, and the others pass"
 fi
