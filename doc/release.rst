@@ -63,6 +63,20 @@ the four-state check with the APB reset alone (``apb_irq`` unknown at the
 fourth pclk edge). The count's bound is a constraint, timed by sign-off
 (+630.8 ps of slack against 804 ps at SS).
 
+The bench's ``core_reset`` run ends with a minimum-length core reset while
+the low byte of ``RESULTS`` is 255, with the results held at the port. It
+catches the result count's carry flags left without their reset, a fault
+outside the sign-off draw that every other step misses (tb/README.rst,
+Faults outside the draw); ``make ci-mutant-bench`` (in CI) runs the bench
+on a copy of the release's RTL with that fault, where ``core_reset`` fails
+on ``RESULTS`` alone and the other runs pass. The step changes only the
+bench in the patch: RTL, constraints and layout, and with them every
+figure of the sign-off above, are as signed off. The sign-off's function
+checks of the top (those of ``make ci-function-vspine``) were run again on
+the sources of commit 1e8709a: the bench's 12 runs passed with the bench
+figures of runs/signoff.csv, coverage 708 of 708 lines and 295 of 295
+branches, mutants 29 of 30 and 20 of 20.
+
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
@@ -82,6 +96,10 @@ Known limitations
   release 1.4's lane through the K = 1 padding entry and through the
   constant 3 that an earlier step left wrong, so the K = 1 case is not
   shown failing on its own.
+- A fault that left only the carry flag of the second or third byte of
+  the result count without its reset would pass the bench, since those
+  flags are set only from 65,280 and 16,711,680 results on, beyond any
+  run's time.
 - ``signoff run --release`` was not run on release 2.1 in this session;
   the clean run's sign-off with ``--record`` is the release's sign-off.
 - ``make signoff-earlier`` (releases 1.1 to 1.4.1 signed off again) was not
@@ -290,6 +308,21 @@ copies of release 1.4.2's RTL with one part of the mend undone each
 other run passes. Sign-off's logic check proves each lane's netlist
 against release 1.4.2's RTL.
 
+The bench's ``core_reset`` run ends with a minimum-length core reset while
+the low byte of ``RESULTS`` is 255, with the results held at the port. It
+catches the result count's carry flags left without their reset, a fault
+outside the sign-off draw that every other step misses (tb/README.rst,
+Faults outside the draw); ``make ci-mutant-bench`` (in CI) runs the bench
+on a copy of the release's RTL with that fault, where ``core_reset`` fails
+on ``RESULTS`` alone and the other runs pass. The step changes only the
+bench in the patch: RTL, constraints and layout, and with them every
+figure of the sign-off above, are as signed off. The sign-off's function
+checks of the top (those of ``make ci-function-r142``) were run again on
+the sources of commit 1e8709a: the bench's 12 runs passed with the bench
+figures of runs/signoff.csv, coverage 705 of 705 lines and 293 of 293
+branches, mutants 29 of 30 and 20 of 20. Those of the 1.2 GHz grade's top,
+whose bench is the same at 833 ps, were not run again.
+
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
@@ -307,6 +340,10 @@ Known limitations
   5 at 0); ``K = 1`` writes tables of its own. The fix bench's patterns
   allow any count of wrong results, and the target greps each step's line
   itself.
+- A fault that left only the carry flag of the second or third byte of
+  the result count without its reset would pass the bench, since those
+  flags are set only from 65,280 and 16,711,680 results on, beyond any
+  run's time.
 - ``make signoff-earlier`` was not run, and no clean-checkout ``make
   signoff`` was run on release 1.4.2; its six sign-offs and the new steps,
   which runs/memory.csv does not yet record, make it longer than release
